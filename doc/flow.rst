@@ -525,8 +525,9 @@ settings below were measured on Toliman-NEQ, and a new partition starts from the
      - see the settings
      - A fresh global route after each repair (an incremental route stopped on GRT-0228), a new route of all nets in
        the ECO, a named port buffer (``BUFx4f``) kept by all later repairs, the ECO's hold and slew targets (20 ps of
-       setup left by the hold repair, 35% under the slew limit), and the fix round's hold margin (5 ps). In ``flow/neq_top/``: port buffers fixed at the mouth of the channel below the
-       north pins, far clock sinks moved to the nearest leaf buffer after the tree is built. Each answers a
+       setup left by the hold repair, 35% under the slew limit), and the fix round's hold margin (5 ps). In ``flow/neq_top/``: the burst map's input buffers moved at the clock tree stage to rows at
+       the channel's mouth beside the north pins (``mouth_rows.tcl``), the lanes' scan-in buffers fixed in the
+       spine's top rows below the channel, far clock sinks moved to the nearest leaf buffer after the tree is built. Each answers a
        failure of this top, and a new top takes them only if it meets the same one.
    * - tap distance, layer adjustment, SLVT cap, chain limit
      - 25 um, 0.25, 28%, 2,500

@@ -29,6 +29,11 @@ foreach instance [[ord::get_db_block] getInsts] {
         $instance setDoNotTouch 0
     }
 }
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
 global_connect
 
 # The ECO's reroute can leave a driver just over its slew limit (the top's third pass: a BUFx2 at

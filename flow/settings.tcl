@@ -32,6 +32,9 @@ set synth_levels {
 # The new route still took up to 13 ps of hold from two map inputs (-3.1 ps at FF), so a fix round on
 # the ECO's routed result repairs hold 5 ps past zero and routes only the nets it touched. A setup
 # repair in that round stopped on a segmentation fault in pass 5g.
+# The burst map's input buffers stand in rows at the mouth of the middle channel, mouth_width wide
+# in the north edge channel (flow/neq_top/mouth_rows.tcl), as mouth_buffer, so that each drives the
+# channel's 108 um itself rather than leave it to the port's outside driver.
 set floorplan_levels {
     neq_lane {
         rows 362
@@ -60,6 +63,9 @@ set floorplan_levels {
         eco_hold_setup_margin 20
         eco_slew_margin 35
         placement_options {-timing_driven}
+        mouth_width 50.0
+        mouth_inputs {map_valid map_onu[*] map_start[*] map_preamble[*] map_sync}
+        mouth_buffer BUFx12f_ASAP7_75t_SL
     }
 }
 

@@ -140,3 +140,7 @@ dict for {index instance} $lanes {
 }
 
 source flow/neq_top/pins.tcl
+
+# rows at the north channel's mouth, which get their taps and rails here and leave with the corner
+# rows until the clock tree
+source flow/neq_top/mouth_rows.tcl

@@ -58,14 +58,14 @@ add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
-# The corner rows of the clock's entry buffer have their rails, and leave with their taps until
-# the clock tree.
+# The corner rows of the clock's entry buffer and the mouth rows of the map's input buffers have
+# their rails, and leave with their taps until the clock tree.
 foreach row [[ord::get_db_block] getRows] {
-    if {![string match corner_row_* [$row getName]]} continue
+    if {![string match corner_row_* [$row getName]] && ![string match mouth_row_* [$row getName]]} continue
     set box [$row getBBox]
     foreach instance [[ord::get_db_block] getInsts] {
         lassign [$instance getLocation] x y
-        if {[$instance isPlaced] && $y == [$box yMin] && $x < [$box xMax]} {
+        if {[$instance isPlaced] && $y == [$box yMin] && $x >= [$box xMin] && $x < [$box xMax]} {
             odb::dbInst_destroy $instance
         }
     }
