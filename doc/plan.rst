@@ -623,6 +623,13 @@ At minimum pitch the 288 west pins take 6.9 um on M4 and 9.2 um on M6, which lea
 the spine height. The 165 north pins cross the 10 um channel to the spine, which has about 277 tracks on M3 and
 208 on M5.
 
+The burst map's 36 inputs are budgeted from the mean clock arrival, which flat over both levels lies later than
+at the top alone, so their wire down the channel must not be left to the port's outside driver. Thirteen rows of
+50 um in the north edge channel, centred on the middle channel, hold their input buffers (``BUFx12f``) beside
+the pins, so that each buffer drives the channel's 108 um itself. The rows have their own taps and the top
+grid's rails. Later repairs place cells there too: in the final top of pass 7a (``runs/neq_top-route-6.rst``)
+the rows held the 36 input buffers, 60 other buffers and 11 hold cells besides taps, decaps and fill.
+
 Routing and power
 -----------------
 

@@ -423,3 +423,12 @@ clock tree they use ideal clocks. The records beside this file give the cause an
      - 0
      - 1,682 (top cells)
      - release-5.rst
+   * - top pass 7a (map input buffers at the mouth, ``0e725c8``)
+     - fix
+     - +15.4 (flow)
+     - 0
+     - +8.0 (FF, flow)
+     - 0
+     - 0 (router)
+     -
+     - neq_top-route-6.rst

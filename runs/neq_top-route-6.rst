@@ -1,0 +1,74 @@
+=====================================================
+Top route, pass 7a: map input buffers at the mouth
+=====================================================
+
+Release runs 5 and 6 both left the top's last setup misses on the burst map's inputs (``runs/release-5.rst``,
+``runs/release-6.rst``). Those inputs' pins sit on the north edge over the channel between columns 1 and 2, and
+their buffers stood in the spine, 108 um down the channel, so the port's outside driver (``BUFx2``, from the
+constraints) drove the channel's wire: in release run 5's flat timing ``map_sync`` took 95.6 ps over 29.6 fF and
+reached its buffer with 239 ps of slew, and the buffer (``BUFx12f``) then took 46.6 ps. The same wire set the top's
+worst RC-correlation error (+51.84%), since its capacitance varies with the wires beside it.
+
+Change
+======
+
+Commit ``0e725c8`` adds 13 rows of 925 sites (50 um) in the north edge channel, centred on the middle channel,
+from the lanes' 2 um halo to one row below the die's edge (``flow/neq_top/mouth_rows.tcl``). Like the corner rows
+of the clock's entry buffer they get their rails at the floorplan and leave until the clock tree stage, where they
+come back with a tap at each end and every 25 um. That stage then moves the buffer of each of the 36 map inputs
+(``map_valid``, ``map_onu``, ``map_start``, ``map_preamble``, ``map_sync``) to the top mouth row at its pin's x,
+as ``BUFx12f_ASAP7_75t_SL``, and keeps the port's net from repair; the stage's legalization gives each its site.
+A first try kept the buffer itself from repair instead, and hold repair then stopped (``RSZ-3009``) when it tried
+to buffer the port's net ahead of it.
+
+Pass 7a ran the top from its floorplan with this commit's flow on release run 5's lane (the same lane views and
+GDS), on 4 threads, beside release run 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Note
+   * - clock tree, after repair
+     - +28.0
+     - +9.5
+     - 36 input buffers moved to the mouth rows
+   * - global route, after repair
+     - +26.1
+     - +9.3
+     - no overflow; the map inputs +35.9 ps (``map_sync`` into ``u_burst.queue_entry[99]``), against +14.0 ps
+       for the whole top in release run 5
+   * - detailed route, extracted
+     - -5.7
+     - -8.8
+     - ``u_cdc.held_data`` into the lanes' configuration pins; 0 violations
+   * - ECO, all nets routed again
+     - +17.6
+     - -13.1
+     - 35 hold buffers
+   * - fix round, final
+     - +15.4
+     - +8.0
+     - no hold cell on a setup miss to give delay back
+
+In flat timing at SS, ``map_sync`` now reaches the output of its first inverter in the spine 114.9 ps after its
+budget (9.8 ps to the mouth buffer, 19.4 ps in it, 52.7 ps in the channel's wire and 33.0 ps in the inverter, whose
+input sees 160 ps of slew), against 159.3 ps in release run 5 (95.6, 46.6, 2.2 and 14.9 ps).
+
+Own checks on pass 7a's final databases with release run 5's lane (``scripts/flat_timing.tcl``,
+``scripts/rc_correlation.tcl``):
+
+- flat timing in the functional mode: setup +4.8 ps at SS and hold +8.0 ps at FF, no endpoint failing, where
+  release run 5 read -24.9 ps on 28 endpoints;
+- RC correlation at the top: worst -18.84% (``u_burst.take_entry[1]``, 188.2 ps at global route against
+  231.9 ps routed), mean absolute 2.79%; from input ports 3.22%, from registers 2.33%. The map wires from the
+  mouth buffers run 107 to 114 um on M3 in both databases (the guides and the routed wires agree), but routed
+  among the channel's other wires they carry 0.21 to 0.23 fF/um against the 0.149 fF/um fitted for M3 over the
+  whole top (24.4 against 17.7 fF on ``map_start[1]``). Refits of the top to this pass are in
+  ``runs/rc-correlation-1.rst``.
+
+``signoff`` was not run on pass 7a, since release run 7 on commit ``0e725c8`` was started from a fresh clone once
+the fix round had passed; that run is its test.
