@@ -3,7 +3,10 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Slack figures are at SS with 5% derates; before the
-clock tree they use ideal clocks. The records beside this file give the cause and the fix.
+clock tree they use ideal clocks. The records beside this file give the cause and the fix. The pictures
+``neq_top-final.png`` and ``neq_lane-final.png`` are the final layouts of release run 7 (commit ``a5bd6c6``), and
+``neq_top-mouth-7.png`` shows that top's north edge over the middle channel, with the rows of the map's input
+buffers and the channel's wires.
 
 .. list-table::
    :header-rows: 1
@@ -432,3 +435,21 @@ clock tree they use ideal clocks. The records beside this file give the cause an
      - 0 (router)
      -
      - neq_top-route-6.rst
+   * - release run 6, lane (``c88fbd2``)
+     - sign-off
+     - +5.5
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 5,698 (cells)
+     - release-6.rst
+   * - release run 6, top (``c88fbd2``)
+     - sign-off
+     - +9.6
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 1,679 (top cells)
+     - release-6.rst

@@ -7,70 +7,62 @@ fixed 8-bit hidden layers and an output layer that a gear-shift LMS adapts per b
 in two 256x128 SRAMs per lane. The top builds the lane windows, runs the burst controller on the MAC's burst map
 and serves an AHB-Lite register port on the fabric clock.
 
-![Top level of release run 5 after routing: eight lanes in two rows along the spine, the north pins above the channel between columns 1 and 2, the line clock entering at the southwest corner](runs/neq_top-final.png)
+![Top level of release run 7 after routing: eight lanes in two rows along the spine, the north pins above the channel between columns 1 and 2 with the rows of the map's input buffers at its mouth, the line clock entering at the southwest corner](runs/neq_top-final.png)
 
 ## Release 1.0
 
-Release 1.0 is the state of commit `14388e7` as built by **release run 3**, a `make signoff` from a fresh clone
-with an empty build folder, recorded in `runs/release-3.rst`. Both levels come from the RTL of commit `a9e1b87`.
-**The block is not signed off.**
+Release 1.0 is the state of commit `c88fbd2` as built by **release run 6**, a `make signoff` from a fresh clone
+with an empty build folder, recorded in `runs/release-6.rst` (its driver was stopped by mistake after the build
+and started again in the same folder, where every stage was up to date and sign-off and the checks ran in full).
+Both levels come from the RTL of commit `a9e1b87`. **The block is not signed off.**
 
-- The lane is **signed off**: SIGNOFF PASS (27 checks), and `signoff run --release` on the same build passes
-  too (28 checks, recorded figures included).
-- The top is **not signed off**: SIGNOFF FAIL on setup (-73.3 ps at SS, from `map_sync` into the burst queue),
-  hold (-7.9 ps at FF, from `map_start[11]`) and the slew limit on two pins (365 ps against 320). Its other 27
-  checks pass, among them the static drop (1.34% against 2%), the die-area goal (155,568 um2 against 160,000),
-  the clock tree, DRC and LVS.
-- Release run 1 (commit `462425f`, `runs/release-1.rst`) read -50.3 ps of setup at the top, with the clock slew
-  and four slew pins also failing. Its top is the best routed top for setup so far; the commits since then
-  mended its clock slew and port slews and moved its setup miss to the map inputs (`runs/neq_top-route-4.rst`).
-- `make signoff` on that commit: 32 of its 39 lines passed. Every stage of both levels built. Own checks that
-  passed: scan shift (lane 2 chains, top 19 chains, 28,815 flip-flops), four-state, LMS loop (7 cycles), flat
-  timing at SS in the shift mode, flat clock (581.8 ps, 65.3 ps), the lane's stage margins, SLVT share (lane
-  1.21%, top 2.35%), and the floorplan checks of both levels. Failed: flat timing at SS in the functional mode and
-  at FF in both modes, RC correlation at both levels and the top's stage margins (figures below).
-- `signoff run --release` on the same build: lane SIGNOFF PASS; top SIGNOFF FAIL on slack and electrical, and also
-  on levels (it found no run of the lane's own that had judged the lane's GDS, having run beside the build's own
-  lane sign-off with an output folder of its own) and record (a power figure of 12.4 mW against the recorded
-  308.4 mW). Those two were not looked into further.
+- The lane is **signed off**: SIGNOFF PASS (27 checks): setup +5.5 ps at SS, hold +9.3 ps at FF, 0.254% static
+  drop, 37.01 mW. `signoff run --release` on the same build passes too (28 checks, recorded figures included).
+- The top is **not signed off**: SIGNOFF FAIL on two pins over the slew limit (365.5 and 351.4 ps at SS against
+  320 ps, each the one load of a 152 um wire on M2), and on the pending row `neq_top:slack`, which the run found
+  stale: setup passes at +9.6 ps at SS (`map_sync` into the burst queue) and hold at +6.3 ps at FF. Its other 27
+  checks pass, among them the static drop (1.339% against 2%), the die-area goal (155,568 um2 against 160,000),
+  the clock tree, DRC and LVS. `signoff run --release` on the top was still running when this was written.
+- Own checks: 37 of the run's 41 lines passed. Failed: flat timing at SS in the functional mode (-32.5 ps, on
+  paths from the top's registers into the lanes), and RC correlation at both levels (lane -14.30% worst, 2.00%
+  mean absolute; top +47.44%, 3.36%).
+- Release run 3 (commit `14388e7`, `runs/release-3.rst`), on which release 1.0 was first declared, read -73.3 ps
+  of setup at the top; release run 5 (commit `d226771`, `runs/release-5.rst`) left one setup miss of -13.5 ps.
 
-### Since release 1.0: release run 5
+### After release 1.0
 
-**Release run 5** is a `make signoff` of commit `d226771` from a fresh clone with an empty build folder
-(`runs/release-5.rst`). It takes the setup repair out of the top's ECO, whose full new route had undone it, and
-adds the fix stage (hold repaired 5 ps past zero on the ECO's extraction, only the touched nets routed again).
-**The block is still not signed off**, by one endpoint:
+Commit `0e725c8` moves the burst map's 36 input buffers to rows at the mouth of the middle channel, beside the north
+pins, so that each drives the channel's 108 um itself (`runs/neq_top-route-6.rst`), and commit `a5bd6c6` removes
+the stale `neq_top:slack` row. Pass 7a, a scratch run of the top from its floorplan on release run 5's lane, read
++15.4 ps of setup at SS and +8.0 ps of hold at FF in the flow's extraction, flat timing +4.8 ps at SS and +8.0 ps
+at FF in the functional mode, and RC correlation -18.84% at worst (from +51.84%); `signoff` was not run on it.
 
-- Lane: **SIGNOFF PASS** (27 checks): setup +12.1 ps at SS, hold +9.6 ps at FF, 0.253% static drop, 37.01 mW.
-- Top: **SIGNOFF FAIL**, 27 checks passed. Setup misses by 13.5 ps at SS on one endpoint of 6,466
-  (`map_start[6]` into `u_burst.take_entry[6]`, through two `HB4xp67` hold cells), listed in `signoff/pending`;
-  hold passes (+5.1 ps at FF), and so does the slew limit, whose pending row the run found stale (the check
-  `electrical` fails only on that row, now removed). Static drop 1.339%, power 308.5 mW, die 155,568 um2.
-- Own checks: see `runs/release-5.rst`.
+Release run 7, a `make signoff` of commit `a5bd6c6`, was running when this was written; its record will be `runs/release-7.rst`. Its lane is release run 6's (the same GDS), and its top's flow read +18.6 ps of setup and +3.7 ps of hold, with the same two loads over the slew limit.
 
 ## Targets and results
 
-Figures from release run 5 (commit `d226771`) unless the last column says otherwise.
+Figures from release run 6 (commit `c88fbd2`) unless the last column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 48 soft symbols a cycle, 99.5 Gb/s | 48 a cycle, 99.53 Gb/s | both sign-offs' bench |
 | Latency, samples to soft symbols | at most 14 cycles | 12 cycles | bench |
 | LMS loop, weight use to update in use | at most 8 cycles | 7 cycles | LMS loop bench |
-| Line clock, setup at SS | 0.9645 ns | lane +12.1 ps; top -13.5 ps (one endpoint); flat -24.9 ps | sign-off, flat timing |
-| Hold at FF | 8 ps uncertainty | lane +9.6 ps; top +5.1 ps; flat +5.1 ps | sign-off, flat timing |
-| Lane size | about 28,000 cells | 48,980 cells after synthesis, 50,641 placed | lane sign-off |
-| Top size | about 12,000 cells | 8,098 after synthesis, 12,049 placed | top sign-off |
+| Line clock, setup at SS | 0.9645 ns | lane +5.5 ps; top +9.6 ps; flat -32.5 ps | sign-off, flat timing |
+| Hold at FF | 8 ps uncertainty | lane +9.3 ps; top +6.3 ps; flat +6.3 ps | sign-off, flat timing |
+| Lane size | about 28,000 cells | 48,980 cells after synthesis, 50,613 placed | lane sign-off |
+| Top size | about 12,000 cells | 8,098 after synthesis, 12,012 placed | top sign-off |
 | Die area (goal) | at most 160,000 um2, about 2.5:1 | 623.268 x 249.600 um, 155,568 um2, 2.497:1 | top sign-off |
-| Lane starting utilization | 52% | 52.0% (62.0% placed) | floorplan check |
+| Lane starting utilization | 52% | 52.0% | floorplan check |
 | Channels | at most 12 um | 9.9 to 10.1 um, 6.0 um north and south | floorplan check |
-| Insertion delay, skew | 595 ps, 100 ps | flat at SS: 589.9 ps, 72.8 ps | flat clock check |
-| Clock slew at the registers | 60 ps at TT | lane 42.6 ps, top 40.7 ps | sign-off |
-| Static IR drop | 3% (1% lane, 2% top) | lane 0.253%; top 1.339% (VDD), 0.900% (VSS) | sign-off |
-| Power on the workload, TT | | lane 37.01 mW; top 308.5 mW | sign-off |
-| RC correlation | 5% per path, 2% mean | lane -7.11%, 2.19%; top +51.84%, 2.80% | RC correlation check |
-| Stage margins | each stage within 50 ps of the final slack | lane 4.9 to 16.1 ps; top 3.0 to 26.2 ps | stage margin check |
-| SLVT share | at most 28% of cells | lane 1.07%, top 2.13% | SLVT check |
+| Insertion delay, skew | 595 ps, 100 ps | flat at SS: 584.9 ps, 58.1 ps | flat clock check |
+| Clock slew at the registers | 60 ps at TT | lane 42.4 ps, top 38.9 ps | sign-off |
+| Slew limit | 320 ps | lane met; top 2 pins over (365.5 ps) | sign-off |
+| Static IR drop | 3% (1% lane, 2% top) | lane 0.254%; top 1.339% (VDD), 0.900% (VSS) | sign-off |
+| Power on the workload, TT | | lane 37.01 mW; top 308.42 mW | sign-off |
+| RC correlation | 5% per path, 2% mean | lane -14.30%, 2.00%; top +47.44%, 3.36% | RC correlation check |
+| Stage margins | each stage within 50 ps of the final slack | lane 1.4 to 23.8 ps; top 0.0 to 30.9 ps | stage margin check |
+| SLVT share | at most 28% of cells | lane 1.21%, top 2.06% | SLVT check |
 | Scan | chains of at most 2,500 flops, each shifted | 19 chains through both levels, longest 1,660 flops, all shifted | scan shift check |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.8% and 99.6% | sign-off |
 
@@ -79,26 +71,28 @@ Figures from release run 5 (commit `d226771`) unless the last column says otherw
 Closed: the specification (doc/interface.rst, doc/plan.rst) and its reviews (doc/design_review.rst), the reference
 model, the RTL of both levels, frozen at commit `a9e1b87`, the testbench with coverage and mutants at both levels,
 the reshaped floorplan within its area goal, the top's supply mesh within its drop limit, the top's clock tree
-within its slew limit, the top's hold and slew limits (release run 5), the lane from synthesis to GDS with its
-sign-off and release sign-off, the hand-off views of both levels (`make handoff`), and these own checks: scan
-shift through all 19 chains, the four-state check, the LMS loop, flat hold in both modes, flat insertion and skew,
-SLVT share, the floorplan and scan targets, and the stage margins of both levels.
+within its slew limit, the top's setup and hold at sign-off (release run 6), the lane from synthesis to GDS with its
+sign-off and release sign-off, the hand-off views of both levels (`make handoff`, built from release run 3), and these own
+checks: scan shift through all 19 chains, the four-state check, the LMS loop, flat hold in both modes, flat
+insertion and skew, SLVT share, the floorplan and scan targets, and the stage margins of both levels.
 
-Open, each with its figure in `signoff/pending` (release run 5):
+Open (release run 6 unless said otherwise; the project's own rows in `signoff/pending`):
 
-- The top's sign-off: setup -13.5 ps at SS on one endpoint, `map_start[6]` into `u_burst.take_entry[6]`, through
-  two hold cells that left that input 120 ps of hold at FF. The fix stage of commit `d37bfb5` gives such delay
-  back; on this run's databases it read +11.9 ps of setup and +5.1 ps of hold in the flow's extraction, and
-  `signoff` on that top read +18.7 ps and +5.1 ps with slack, electrical, clocks, DRC and LVS passing (pass 6j,
-  `runs/neq_top-route-5.rst`; a scratch run, not a `make signoff`, so it signs nothing off). The
-  `neq_top:slack` row stays until a `make signoff` of that commit shows it.
-- Flat timing over both levels: setup -24.9 ps at SS in the functional mode on the same endpoint, then -11.3 ps
-  and less on `map_sync` into the burst queue, whose budget counts flat from the mean arrival of both levels.
-  Hold passes in both modes.
-- RC correlation: the lane reads -7.11% at worst and 2.19% mean absolute error (input ports); the top +51.84% and
-  2.80%, with the worst on map inputs whose 108 um channel wires carry 10 to 22 fF depending on whether a
-  neighbour runs beside them, which no per-layer value fits.
-- `signoff run --release` has not been run on release run 5's build.
+- The top's slew limit: two loads of 152 um wires that the ECO's new route laid on M2 read 365.5 and 351.4 ps at
+  SS against 320 ps; the fix round's electrical repair takes the nets it changes at the wire-load model and left
+  them.
+- Flat timing over both levels: setup -32.5 ps at SS in the functional mode on 32 endpoints, from the top's
+  registers into two lanes' SRAMs and configuration registers and into one lane's window. With release run 5's
+  lane and the mouth buffers (pass 7a) flat timing passed (+4.8 ps); which lane a run gets is not under control
+  (see below). Hold passes in both modes.
+- RC correlation: the lane -14.30% at worst and 2.00% mean absolute error (-7.11% and 2.19% in release run 5);
+  the top +47.44% and 3.36% (-18.84% and 2.79% on pass 7a). Three fits were tried at each level
+  (`runs/rc-correlation-1.rst`): the lane's committed fit, a refit to release run 5 (-7.44%, 2.29% on that same
+  run) and a refit weighted to the worst paths (+10.14%, 2.10%); at the top the committed fit and two refits to
+  pass 7a (-27.69% and -21.80%). The estimate has no capacitance per via or per pin, and on the lane the routed
+  wire over the estimate follows the pins on a net (0.89 on two-pin nets, 1.03 on nets of 18 pins and more), so
+  no per-layer value serves both the lane's register paths and its many-pin control nets; at the top the map
+  inputs' channel wires carry 0.21 to 0.23 fF/um on M3 against 0.149 fitted. This stays open with these figures.
 
 Known weaknesses: twelve flip-flops of each lane hold carry-save bits that synthesis finds constant; the prefix
 adder and carry-save code is repeated in `neq_outlayer` and `neq_lms`; the top's automatic CONFIG is lost if a
@@ -107,8 +101,11 @@ five in the lane, argued unreachable in `runs/mutants-1.rst`; an ECO that routes
 clock trunk net half joined in the extraction (hold -29.6 ps at FF, and the router's connectivity check then
 fails), so the ECO routes every net again (`runs/neq_top-route-5.rst`, pass 6a); setup repair on the routed top
 stops on a segmentation fault unless an estimate lies beneath the extraction, and repair's estimates of the nets
-it changes then miss the routed result by 40 to 80 ps; the lane's placement came out different from release run 3's
-on the same inputs in release run 5, run while another job shared the machine.
+it changes then miss the routed result by 40 to 80 ps; the flow does not repeat: `optimize_mirroring` after the
+lane's placement mirrored 15,380 instances in release run 5 and in release run 7's first start, and 15,381 in
+release run 6 and in release run 7's second start, on the same input at the same thread count, and every later
+stage of both levels follows that difference (`runs/release-6.rst`); the top's flat timing and its slew pins
+depend on which of the two lanes a run gets.
 
 ### RTL freeze
 
@@ -128,7 +125,7 @@ Icarus Verilog, Python 3 with numpy, the ASAP7 platform of OpenROAD-flow-scripts
     python3 model/train.py && python3 model/gen_rtl_coeffs.py   # retrain and regenerate the coefficients
 
 `make signoff` prints one line a stage and a check, writes them to `build/release/summary.txt` and ends non-zero
-if any failed; it takes about 2 hours 40 minutes on 8 threads. Single stages are `make LEVEL-STAGE` (for example
+if any failed; it takes about 3 hours 10 minutes on 8 threads. Single stages are `make LEVEL-STAGE` (for example
 `make neq_top-route`), and `signoff run signoff/neq_lane.toml` or `signoff/neq_top.toml` signs off one level.
 
 Build results go to `build/`. Documents: doc/interface.rst (ports and registers), doc/plan.rst (the implementation
