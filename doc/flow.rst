@@ -42,8 +42,9 @@ inputs changes. The scripts of a single level (floorplan, supply grid, clock tre
    * - fix
      - ``make LEVEL-fix``
      - where the plan asks for it, hold repaired once more on the ECO's extraction, hold cells on paths that
-       miss setup made smaller while their hold margin holds, and only the touched nets routed again; otherwise
-       the ECO's result passes through
+       miss setup made smaller while their hold margin holds, a buffer halfway along each net whose load is
+       still over the slew limit, and only the touched nets routed again; otherwise the ECO's result passes
+       through
    * - finish
      - ``make LEVEL-finish``
      - fill, final extraction, netlist and DEF
@@ -525,7 +526,7 @@ settings below were measured on Toliman-NEQ, and a new partition starts from the
      - see the settings
      - A fresh global route after each repair (an incremental route stopped on GRT-0228), a new route of all nets in
        the ECO, a named port buffer (``BUFx4f``) kept by all later repairs, the ECO's hold and slew targets (20 ps of
-       setup left by the hold repair, 35% under the slew limit), and the fix round's hold margin (5 ps). In ``flow/neq_top/``: the burst map's input buffers moved at the clock tree stage to rows at
+       setup left by the hold repair, 35% under the slew limit), the fix round's hold margin (5 ps) and its slew buffer (``BUFx6f``). In ``flow/neq_top/``: the burst map's input buffers moved at the clock tree stage to rows at
        the channel's mouth beside the north pins (``mouth_rows.tcl``), the lanes' scan-in buffers fixed in the
        spine's top rows below the channel, far clock sinks moved to the nearest leaf buffer after the tree is built. Each answers a
        failure of this top, and a new top takes them only if it meets the same one.

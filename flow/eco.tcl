@@ -126,6 +126,40 @@ if {$fixing} {
     give_back_hold_delay $drt_setup_margin $hold_margin
     timing_summary "after hold cells gave delay back"
 }
+
+# A load still over the slew limit on the extraction gets a buffer halfway between its net's driver
+# and itself. Electrical repair takes the nets it changes at the wire-load model here (EST-0027), so
+# it missed two loads of 152 um wires that the ECO's new route had laid on M2 (373 and 370 ps at SS against
+# 320 in release runs 6 and 7; with a placement estimate beneath the extraction it buffered 41 nets
+# and cost 10 ps of setup).
+proc split_slow_nets {buffer_cell} {
+    with_output_to_variable report {report_check_types -max_slew -violators}
+    set split 0
+    set done {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set load [get_pins -quiet $name]
+        if {$load eq "" || [get_property $load direction] ne "input"} continue
+        set net [get_nets -of_objects $load]
+        if {[dict exists $done [get_full_name $net]]} continue
+        dict set done [get_full_name $net] 1
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} continue
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x0 y0
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x1 y1
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] \
+            -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+            -buffer_name slew_split_$split -net_name slew_split_net_$split
+        puts "slew split $split: [get_full_name $net] from [get_full_name $driver] to $name"
+        incr split
+    }
+    puts "$split nets split for slew"
+}
+if {$fixing} {
+    split_slow_nets [dict get $plan fix_slew_buffer]
+    timing_summary "after slow nets were split"
+}
 stage_time "repair"
 
 # Only new and resized cells may move, so every other cell is locked while they are legalized.

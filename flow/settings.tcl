@@ -60,6 +60,7 @@ set floorplan_levels {
         port_buffer BUFx4f_ASAP7_75t_L
         keep_port_buffers 1
         fix_hold_margin 5
+        fix_slew_buffer BUFx6f_ASAP7_75t_L
         eco_hold_setup_margin 20
         eco_slew_margin 35
         placement_options {-timing_driven}
