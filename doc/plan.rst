@@ -682,32 +682,31 @@ project's check (``make neq_lane-stage-margins``, likewise for the top) reads ea
      - 20 ps
      - the clock tree's skew and the routing detours
      - -1.8 ps
-     - -34.1 ps
+     - -36.3 ps
    * - clock tree
      - 15 ps
      - the routing detours
      - +4.5 ps
-     - +1.1 ps
+     - +0.1 ps
    * - global route
      - 25 ps
      - the detailed router's detours and coupling (the lane's extraction read 21 ps below global route)
      - +0.2 ps
-     - +5.6 ps
+     - -5.4 ps
    * - detailed route
      - 5 ps
      - the difference between the flow's extraction and sign-off's
      - -17.9 ps
-     - -52.9 ps
+     - +3.3 ps
    * - final, extracted
      -
      -
      - +5.9 ps
-     - -50.3 ps
+     - -5.4 ps
 
-The figures come from release run 1 (commit ``462425f``), the flow's own extraction; sign-off read +5.5 ps on the
-lane and -50.3 ps on the top. Every stage of the lane lies within 50 ps of its final slack. The top's clock tree and
-global route lie 51.4 and 55.9 ps above its final slack, because that run's global route estimated the long spine
-nets with an RC fit that read 78 ps optimistic; the top has since been refitted on that run, and in pass 5c its
-global route and detailed route stood 16 ps apart (``runs/neq_top-route-4.rst``). At the top the ECO routes every
-net again; it repaired setup 45 ps past zero until release run 3, whose new route lost 118 ps after that repair,
-and repairs hold and slew only since.
+The figures come from release run 6 (commit ``c88fbd2``), the flow's own extraction; sign-off read +5.5 ps on the
+lane and +9.6 ps on the top. Every stage of both levels lies within 50 ps of its final slack, the furthest being
+the top's placement (30.9 ps below it) and the lane's detailed route (23.8 ps below). The lane's figures equal
+release run 1's to the tenth of a picosecond.
+At the top the ECO routes every net again and repairs hold and slew only, since a setup repair before that new
+route was undone by it (release run 3 lost 118 ps after that repair).

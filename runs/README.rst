@@ -453,3 +453,12 @@ buffers and the channel's wires.
      - 0
      - 1,679 (top cells)
      - release-6.rst
+   * - top pass 7b (slow nets split, ``84fc0ee``, on release run 6's ECO)
+     - fix
+     - -5.4 (flow)
+     - -14.7
+     - +6.3 (FF, flow)
+     - 0
+     - 0 (router)
+     -
+     - neq_top-route-6.rst

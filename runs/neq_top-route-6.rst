@@ -72,3 +72,23 @@ Own checks on pass 7a's final databases with release run 5's lane (``scripts/fla
 
 ``signoff`` was not run on pass 7a, since release run 7 on commit ``0e725c8`` was started from a fresh clone once
 the fix round had passed; that run is its test.
+
+Pass 7b: slow nets split in the fix round
+=========================================
+
+Release runs 6 and 7 failed sign-off's slew limit on two loads (``_11512_/A2`` at 365.5 ps at SS against
+320 ps in release run 6), each the one load of a 152 um wire on M2 from a placement buffer (``BUFx5``) at the
+spine's east end, which the ECO's new route had laid on M2. In the flow's extraction after the ECO they read 373
+and 359 ps, and the fix round's electrical repair, which takes the nets it changes at the wire-load model there
+(``EST-0027``), resized five other cells and left them. Upsizing the driver in place does not reach the limit
+(``BUFx12f`` still 342 ps), since the wire's own resistance sets the slew.
+
+Two tries on release run 6's ECO database, fix round only:
+
+- a placement estimate beneath the ECO's extraction, so that repair sees the nets it changes with wire: repair
+  then buffered 41 nets (32 buffers) for the 46 loads within 20% of the limit, the slew violations were gone,
+  and setup at SS went from -5.4 to -15.4 ps once those nets were routed again (``map_sync`` into the burst
+  queue). With the slew margin at zero the same repair found the two loads and changed nothing. Not kept.
+- commit ``84fc0ee``: after hold repair the fix round reads the loads over the limit from the extraction and puts
+  a ``BUFx6f`` halfway between each such net's driver and the load. On release run 6's ECO it split the two
+  nets; the routed result read no slew violation, setup -5.4 ps and hold +6.3 ps at FF, as before the round.
