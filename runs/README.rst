@@ -462,3 +462,21 @@ buffers and the channel's wires.
      - 0 (router)
      -
      - neq_top-route-6.rst
+   * - release run 7, lane (``a5bd6c6``)
+     - sign-off
+     - +5.5
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 5,698 (cells)
+     - release-7.rst
+   * - release run 7, top (``a5bd6c6``)
+     - sign-off
+     - +20.9
+     - 0
+     - -0.07 (FF)
+     - 0
+     - 2 (one short)
+     - 1,692 (top cells)
+     - release-7.rst

@@ -92,3 +92,15 @@ Two tries on release run 6's ECO database, fix round only:
 - commit ``84fc0ee``: after hold repair the fix round reads the loads over the limit from the extraction and puts
   a ``BUFx6f`` halfway between each such net's driver and the load. On release run 6's ECO it split the two
   nets; the routed result read no slew violation, setup -5.4 ps and hold +6.3 ps at FF, as before the round.
+
+Pass 7c: the fix round of commit ``84fc0ee`` on release run 7's ECO
+====================================================================
+
+Release run 7 (``runs/release-7.rst``) failed at the top on the two slew pins, on hold by 0.07 ps at one map input,
+and on a short and a spacing violation left by the routes. The fix round of commit ``84fc0ee`` was run on that
+run's ECO database and extraction, with its lane (4 threads, beside the run's own checks): it repaired hold, split
+the two slow nets (``net5759`` and ``net5704``), and its route of the touched nets ended, like the ECO's and the
+run's own fix round's, with one violation. The flow read +18.7 ps of setup at SS, +4.9 ps of hold at FF and no
+slew violation.
+
+``signoff run signoff/neq_top.toml`` on that top, with release run 7's lane run beside it: @@PASS7C_SIGNOFF@@

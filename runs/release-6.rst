@@ -137,3 +137,15 @@ Own checks
 
 37 of the run's 41 lines passed; the second start took 4,738 s from sign-off to the last check. Failed: the top's
 sign-off, flat timing at SS in the functional mode, and RC correlation at both levels.
+
+Release sign-off and hand-off
+=============================
+
+``signoff run --release`` on this build, each level with an output folder of its own, on 4 cores beside release
+run 7: the lane **SIGNOFF PASS** (28 checks, its recorded figures included). The top **SIGNOFF FAIL** with 28 checks passed, the levels
+check and the recorded figures among them: it failed on the same two slew pins and on the stale ``neq_top:slack``
+row, as the build's own sign-off did.
+
+``make handoff`` built both hand-off folders from this build's final databases (11 files a level with their
+manifests); the manifests name commit ``c88fbd2`` "with local changes", the ``runs/signoff.csv`` that the
+run's ``--record`` wrote into the clone.

@@ -22,7 +22,7 @@ Both levels come from the RTL of commit `a9e1b87`. **The block is not signed off
   320 ps, each the one load of a 152 um wire on M2), and on the pending row `neq_top:slack`, which the run found
   stale: setup passes at +9.6 ps at SS (`map_sync` into the burst queue) and hold at +6.3 ps at FF. Its other 27
   checks pass, among them the static drop (1.339% against 2%), the die-area goal (155,568 um2 against 160,000),
-  the clock tree, DRC and LVS. `signoff run --release` on the top was still running when this was written.
+  the clock tree, DRC and LVS. `signoff run --release` on the same build fails on the same two items (28 checks passed, the levels check and the recorded figures among them).
 - Own checks: 37 of the run's 41 lines passed. Failed: flat timing at SS in the functional mode (-32.5 ps, on
   paths from the top's registers into the lanes), and RC correlation at both levels (lane -14.30% worst, 2.00%
   mean absolute; top +47.44%, 3.36%).
@@ -37,7 +37,15 @@ the stale `neq_top:slack` row. Pass 7a, a scratch run of the top from its floorp
 +15.4 ps of setup at SS and +8.0 ps of hold at FF in the flow's extraction, flat timing +4.8 ps at SS and +8.0 ps
 at FF in the functional mode, and RC correlation -18.84% at worst (from +51.84%); `signoff` was not run on it.
 
-Release run 7, a `make signoff` of commit `a5bd6c6`, was running when this was written; its record will be `runs/release-7.rst`. Its lane is release run 6's (the same GDS), and its top's flow read +18.6 ps of setup and +3.7 ps of hold, with the same two loads over the slew limit.
+**Release run 7**, a `make signoff` of commit `a5bd6c6` from a fresh clone (`runs/release-7.rst`), got release run
+6's lane again (the same GDS, SIGNOFF PASS). Its top is **not signed off**: SIGNOFF FAIL with 25 checks passed.
+Setup passes at +20.9 ps at SS, with no map input among the worst paths any more, but hold misses by 0.07 ps at FF
+on one map input (`map_start[6]`), the same two slew pins as in release run 6 fail, and the fix round's route left
+one short against the clock trunk and one spacing violation, which fail routing and LVS. Its own checks passed 36 of 41 lines; flat timing failed at SS as in release run 6 (-34.4 ps, into the lanes, no map input among them), RC correlation failed at both levels (top -17.29%, 3.94%), and the top's stage margin at placement failed (-54.9 ps against 50), since the map inputs' buffers reach the mouth only at the clock tree stage.
+
+Commit `84fc0ee` then makes the fix round split each net whose load is still over the slew limit with a buffer
+halfway along it. On release run 6's ECO (pass 7b) it removed both slew violations with setup and hold unchanged;
+on release run 7's ECO (pass 7c) the flow read +18.7 ps of setup, +4.9 ps of hold and no slew violation. @@PASS7C@@
 
 ## Targets and results
 
@@ -72,7 +80,7 @@ Closed: the specification (doc/interface.rst, doc/plan.rst) and its reviews (doc
 model, the RTL of both levels, frozen at commit `a9e1b87`, the testbench with coverage and mutants at both levels,
 the reshaped floorplan within its area goal, the top's supply mesh within its drop limit, the top's clock tree
 within its slew limit, the top's setup and hold at sign-off (release run 6), the lane from synthesis to GDS with its
-sign-off and release sign-off, the hand-off views of both levels (`make handoff`, built from release run 3), and these own
+sign-off and release sign-off, the hand-off views of both levels (`make handoff`, built from release run 6), and these own
 checks: scan shift through all 19 chains, the four-state check, the LMS loop, flat hold in both modes, flat
 insertion and skew, SLVT share, the floorplan and scan targets, and the stage margins of both levels.
 
@@ -81,6 +89,13 @@ Open (release run 6 unless said otherwise; the project's own rows in `signoff/pe
 - The top's slew limit: two loads of 152 um wires that the ECO's new route laid on M2 read 365.5 and 351.4 ps at
   SS against 320 ps; the fix round's electrical repair takes the nets it changes at the wire-load model and left
   them.
+- The top's fix round: its route of the touched nets can end with a violation and a short against the clock trunk
+  (release run 7: one M3 spacing violation and one M5 short, which fail routing and LVS), and the stage does not
+  stop on them; its hold margin of 5 ps in the flow's extraction left the map input `map_start[6]` 0.07 ps short
+  of hold at sign-off once its buffer stood at the channel's mouth.
+- The top's stage margin at placement: -54.9 ps from the final slack in release run 7 (limit 50 ps), since
+  placement still times the map inputs with their buffers in the spine; in release run 6 every stage was within
+  30.9 ps.
 - Flat timing over both levels: setup -32.5 ps at SS in the functional mode on 32 endpoints, from the top's
   registers into two lanes' SRAMs and configuration registers and into one lane's window. With release run 5's
   lane and the mouth buffers (pass 7a) flat timing passed (+4.8 ps); which lane a run gets is not under control
