@@ -480,3 +480,12 @@ buffers and the channel's wires.
      - 2 (one short)
      - 1,692 (top cells)
      - release-7.rst
+   * - top pass 7c (``84fc0ee``'s fix round on release run 7's ECO)
+     - sign-off
+     - +20.9
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 2 (one short)
+     - 1,692 (top cells)
+     - neq_top-route-6.rst

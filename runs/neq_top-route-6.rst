@@ -103,4 +103,11 @@ the two slow nets (``net5759`` and ``net5704``), and its route of the touched ne
 run's own fix round's, with one violation. The flow read +18.7 ps of setup at SS, +4.9 ps of hold at FF and no
 slew violation.
 
-``signoff run signoff/neq_top.toml`` on that top, with release run 7's lane run beside it: @@PASS7C_SIGNOFF@@
+``signoff run signoff/neq_top.toml`` on that top, with release run 7's lane run beside it: **SIGNOFF FAIL** with 27 checks passed. Slack
+passed (setup +20.9 ps at SS, hold +0.9 ps at FF), and so did electrical (no pin over the slew limit), clocks, DRC,
+the static drop, power and the levels check. Routing and LVS failed on the same M5 short against the clock trunk
+and the same M3 spacing violation as release run 7. The spacing violation is the one the ECO's full new route
+reported at its end and the fix round's route of the touched nets did not mend; the short is in no router report of
+the flow, so the stage that made it is not known, and record failed on the figures that changed against the recorded ones
+(setup +20.9 against -13.5 ps). A scratch run, not a ``make signoff``: it signs nothing off. What is left at the
+top is that one short and spacing violation, and a hold margin of under 1 ps.

@@ -72,8 +72,8 @@ Top: **SIGNOFF FAIL**, 25 checks passed, 2,384 s.
   ``84fc0ee`` does, pass 7b).
 - routing and LVS: one short on M5 between the clock trunk net ``clock_trunk_node_0_3_out`` and
   ``u_window.t1_bank[153]`` at (312.06, 123.53) um, and one M3 spacing violation between VSS and ``net8459`` at
-  (299.06, 122.56) um. The fix round's detailed route, which routes only the nets it touched, ended with one
-  violation (the spacing) and the stage did not stop on it; the short is not in the router's report.
+  (299.06, 122.56) um. The ECO's full new route ended with that spacing violation, the fix round's route of the
+  touched nets ended with it too, and neither stage stopped on it; the short is in no router report of the flow.
 - clocks (slew 42.8 ps at TT), static drop (1.339% VDD, 0.900% VSS), power (308.44 mW), the die-area goal, DRC,
   equivalence, gate-level simulation, mutants and the levels check passed.
 

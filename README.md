@@ -45,11 +45,11 @@ one short against the clock trunk and one spacing violation, which fail routing 
 
 Commit `84fc0ee` then makes the fix round split each net whose load is still over the slew limit with a buffer
 halfway along it. On release run 6's ECO (pass 7b) it removed both slew violations with setup and hold unchanged;
-on release run 7's ECO (pass 7c) the flow read +18.7 ps of setup, +4.9 ps of hold and no slew violation. @@PASS7C@@
+on release run 7's ECO (pass 7c) the flow read +18.7 ps of setup, +4.9 ps of hold and no slew violation. `signoff` on that top (a scratch run, which signs nothing off) passed slack (setup +20.9 ps, hold +0.9 ps) and electrical, and failed only routing and LVS on the short and the spacing violation that the routes had left, and record on its changed figures (`runs/neq_top-route-6.rst`).
 
 ## Targets and results
 
-Figures from release run 6 (commit `c88fbd2`) unless the last column says otherwise.
+Figures from release run 6 (commit `c88fbd2`) unless the last column says otherwise; `runs/signoff.csv` holds the figures that run recorded.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -87,17 +87,20 @@ insertion and skew, SLVT share, the floorplan and scan targets, and the stage ma
 Open (release run 6 unless said otherwise; the project's own rows in `signoff/pending`):
 
 - The top's slew limit: two loads of 152 um wires that the ECO's new route laid on M2 read 365.5 and 351.4 ps at
-  SS against 320 ps; the fix round's electrical repair takes the nets it changes at the wire-load model and left
-  them.
-- The top's fix round: its route of the touched nets can end with a violation and a short against the clock trunk
-  (release run 7: one M3 spacing violation and one M5 short, which fail routing and LVS), and the stage does not
-  stop on them; its hold margin of 5 ps in the flow's extraction left the map input `map_start[6]` 0.07 ps short
-  of hold at sign-off once its buffer stood at the channel's mouth.
+  SS against 320 ps (release runs 6 and 7); the fix round's electrical repair takes the nets it changes at the
+  wire-load model and left them. Commit `84fc0ee` splits such nets in the fix round (passes 7b and 7c, no slew
+  violation left); no `make signoff` of it has run yet.
+- The top's routes: release run 7's ECO route ended with one M3 spacing violation, which the fix round's route
+  kept, and sign-off also found one M5 short against the clock trunk that no router report shows; both fail
+  routing and LVS, and neither stage stops on a violation the router reports.
+- The top's hold at the map inputs: the fix round's margin of 5 ps in the flow's extraction left `map_start[6]`
+  0.07 ps short of hold at sign-off in release run 7, once its buffer stood at the channel's mouth (+0.9 ps on
+  pass 7c).
 - The top's stage margin at placement: -54.9 ps from the final slack in release run 7 (limit 50 ps), since
   placement still times the map inputs with their buffers in the spine; in release run 6 every stage was within
   30.9 ps.
-- Flat timing over both levels: setup -32.5 ps at SS in the functional mode on 32 endpoints, from the top's
-  registers into two lanes' SRAMs and configuration registers and into one lane's window. With release run 5's
+- Flat timing over both levels: setup -32.5 ps at SS in the functional mode on 32 endpoints (-34.4 ps in release
+  run 7), from the top's registers into two lanes' SRAMs and configuration registers and into one lane's window. With release run 5's
   lane and the mouth buffers (pass 7a) flat timing passed (+4.8 ps); which lane a run gets is not under control
   (see below). Hold passes in both modes.
 - RC correlation: the lane -14.30% at worst and 2.00% mean absolute error (-7.11% and 2.19% in release run 5);
@@ -108,6 +111,9 @@ Open (release run 6 unless said otherwise; the project's own rows in `signoff/pe
   wire over the estimate follows the pins on a net (0.89 on two-pin nets, 1.03 on nets of 18 pins and more), so
   no per-layer value serves both the lane's register paths and its many-pin control nets; at the top the map
   inputs' channel wires carry 0.21 to 0.23 fF/um on M3 against 0.149 fitted. This stays open with these figures.
+- The documents: doc/integration.rst gives the figures of release run 3 and doc/flow.rst those of release runs 1
+  and 3 (outline, pins, power and views are unchanged since, and release run 6's top drew 308.42 mW against
+  308.4); they were not brought in line with release runs 6 and 7.
 
 Known weaknesses: twelve flip-flops of each lane hold carry-save bits that synthesis finds constant; the prefix
 adder and carry-save code is repeated in `neq_outlayer` and `neq_lms`; the top's automatic CONFIG is lost if a
