@@ -40,7 +40,7 @@ at FF in the functional mode, and RC correlation -18.84% at worst (from +51.84%)
 **Release run 7**, a `make signoff` of commit `a5bd6c6` from a fresh clone (`runs/release-7.rst`), got release run
 6's lane again (the same GDS, SIGNOFF PASS). Its top is **not signed off**: SIGNOFF FAIL with 25 checks passed.
 Setup passes at +20.9 ps at SS, with no map input among the worst paths any more, but hold misses by 0.07 ps at FF
-on one map input (`map_start[6]`), the same two slew pins as in release run 6 fail, and the fix round's route left
+on one map input (`map_start[6]`), the same two slew pins as in release run 6 fail, and the routes left
 one short against the clock trunk and one spacing violation, which fail routing and LVS. Its own checks passed 36 of 41 lines; flat timing failed at SS as in release run 6 (-34.4 ps, into the lanes, no map input among them), RC correlation failed at both levels (top -17.29%, 3.94%), and the top's stage margin at placement failed (-54.9 ps against 50), since the map inputs' buffers reach the mouth only at the clock tree stage.
 
 Commit `84fc0ee` then makes the fix round split each net whose load is still over the slew limit with a buffer
