@@ -255,7 +255,11 @@ legalize_keeping $unchanged
 # wires are copied back here, and a route here with the trunk as ordinary nets again repairs what
 # remains. Routed again, the trunk's wires moved the top's register trees apart by 29 ps at SS
 # (release run 11's ECO); kept out of the route as ordinary nets, they were still moved (pass 11c,
-# and pass 12c with only the changed nets routed again).
+# and pass 12c with only the changed nets routed again). The held route also sees the trunk as it is
+# drawn. A route here holds the neighbours of the trunk's 0.12 um M5 pieces to the spacing of thin
+# wires, as if it read the trunk from the database at its layers' default width: on build c4 of
+# 6f2356f its check found none of the 6 spacing violations that sign-off found there, and all of
+# them once the wide pieces were added to the trunk as patches (pass 13a). The trunk check compares each trunk net's raw path, patches included.
 # A net is changed where it is new, has other pins, has no wire, or has a pin on a new, resized or
 # moved cell.
 proc net_changed {net} {
@@ -302,7 +306,7 @@ foreach net [dict values $touched] {
 }
 puts "[dict size $touched] nets to route again, [llength $kept] kept, [llength $trunk_nets] trunk nets kept"
 foreach net $trunk_nets {
-    set trunk_print([$net getName]) [wire_print [list $net]]
+    set trunk_print([$net getName]) [wire_record $net]
 }
 foreach net $kept {
     set kept_print([$net getName]) [wire_print [list $net]]
@@ -336,7 +340,7 @@ if {[llength $trunk_nets] > 0} {
 }
 route_until_clean $drc_report
 set trunk_changed [lmap net $trunk_nets {
-    expr {[wire_print [list $net]] eq $trunk_print([$net getName]) ? [continue] : [$net getName]}
+    expr {[wire_record $net] eq $trunk_print([$net getName]) ? [continue] : [$net getName]}
 }]
 if {[llength $trunk_changed] > 0} {
     error "the router changed the clock trunk's wires: $trunk_changed"

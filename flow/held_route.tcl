@@ -41,9 +41,8 @@ set_routing_layers -signal [join $signal_layers -] \
 set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
 global_route -congestion_report_file $::env(HELD_CONGESTION)
 stage_time "global route"
-# Against the held shapes the router's check counts spacing that the same wires kept as ordinary
-# nets pass, and its repair does not end: the route stops after a few rounds, and the round's own
-# route checks the result with the trunk as ordinary nets again.
+# The route stops after a few rounds (pass 13a: 1 violation left after the eighth, a short between
+# two signal nets), and the round's own route repairs what remains with the trunk as ordinary nets.
 set route_end_iteration $::env(HELD_END_ITERATION)
 route_freeing_pins $::env(HELD_DRC)
 stage_time "detailed route"

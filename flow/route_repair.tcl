@@ -95,7 +95,8 @@ proc route_until_clean {drc_report} {
     }
 }
 
-# every shape of the nets' wires, in order, to hold them against a route's result
+# every path shape and via of the nets' wires, in order, to hold them against a route's result; the
+# path iterator gives no patches (the router's RECT entries), which wire_raw holds
 proc wire_print {nets} {
     set print {}
     set path [odb::dbWirePath]
@@ -118,8 +119,23 @@ proc wire_print {nets} {
 }
 
 # A held net becomes a special net whose shapes are special wires, so that the router routes
-# round them and never rips them up. Only in a session read from DEF: made so in a database read
+# round them and never rips them up. Its patches are not held (wire_print); the route in place
+# that follows sees them. Only in a session read from DEF: made so in a database read
 # from .odb, 30 of the lane's nets stopped the router on DRT-0053.
+# The router reads a special wire of shape type NONE as a path that runs on by half its width past
+# each end of its box, and stops on a box with both sides odd. Held so, the trunk's M6 ends reached
+# 80 nm past their true ends, and the held route stopped at 106 violations that sign-off did not see
+# (pass 13a in the project's runs). A held box is therefore a stripe, whose ends the router reads
+# as drawn, and one with both sides odd is held as two that overlap by all but one unit.
+proc hold_box {special layer x0 y0 x1 y1} {
+    if {($x1 - $x0) % 2 == 1 && ($y1 - $y0) % 2 == 1} {
+        odb::dbSBox_create $special $layer $x0 $y0 [expr {$x1 - 1}] $y1 STRIPE
+        odb::dbSBox_create $special $layer [expr {$x0 + 1}] $y0 $x1 $y1 STRIPE
+    } else {
+        odb::dbSBox_create $special $layer $x0 $y0 $x1 $y1 STRIPE
+    }
+}
+
 proc hold_as_special {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -142,8 +158,8 @@ proc hold_as_special {net} {
                 }
                 odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
             } else {
-                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                    [$shape xMax] [$shape yMax] NONE
+                hold_box $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] \
+                    [$shape yMax]
             }
             incr boxes
         }
@@ -160,17 +176,24 @@ proc hold_as_special {net} {
 # this one (its raw path, layers and vias by their technology numbers). Nets in skip keep their
 # wires. Each copied wire's raw path and shapes are then compared with the source's, and any
 # difference stops the stage.
-proc same_wire {source target} {
-    if {[$source count] != [$target count]} {
-        return 0
-    }
-    for {set index 0} {$index < [$source count]} {incr index} {
-        if {[$source getOpcode $index] != [$target getOpcode $index]
-                || [$source getData $index] != [$target getData $index]} {
-            return 0
+# a wire's raw path, opcode and operand, with its patches, which the shape print leaves out
+proc wire_raw {wire} {
+    set raw {}
+    if {$wire ne "NULL"} {
+        for {set index 0} {$index < [$wire count]} {incr index} {
+            lappend raw [$wire getOpcode $index] [$wire getData $index]
         }
     }
-    return [expr {[wire_print [list [$source getNet]]] eq [wire_print [list [$target getNet]]]}]
+    return $raw
+}
+
+# a net's wire as the trunk check holds it: raw path and shapes
+proc wire_record {net} {
+    return [list [wire_raw [$net getWire]] [wire_print [list $net]]]
+}
+
+proc same_wire {source target} {
+    return [expr {[wire_record [$source getNet]] eq [wire_record [$target getNet]]}]
 }
 
 proc copy_routes {source_block skip} {
