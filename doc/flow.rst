@@ -570,16 +570,22 @@ the passes behind the steps below:
   that its route had ended without; the second route clears them while the trunk may still change, and read back
   again it shows none.
 - A round's route runs in a session read from the round's DEF (``flow/held_route.tcl``), with the trunk held as
-  special nets, whose shapes the router routes round and never rips up. Against them its check counts spacing that
-  the same wires pass against the trunk as an ordinary net, and its repair does not end, so that route stops after
-  8 iterations.
+  special nets, whose shapes the router routes round and never rips up. Each held box is a stripe: the router
+  reads a special box of shape type NONE as a path that runs on by half its width past each end, so that the
+  trunk's M6 pieces reached 80 nm past their ends, and the held route stopped at 106 violations that sign-off did
+  not see (pass 13a). Held as stripes, the same route ended at 1 violation, a short between two signal nets, after
+  its 8 iterations.
 - The round copies the route's wires back into its database by appending each wire, compares each copy with the
   route's, raw path and shapes, and fails on any difference. It then routes in its own session with the trunk as
-  ordinary nets, which repairs what the held route left (7 violations in pass 12d).
-- Open: the router's check in the round's own session passes wires beside and over the trunk that sign-off
-  fails. Pass 12f left 6 M5 spacing violations to the trunk from the held route's 106; routing the nets of the
-  held route's violations again in place (pass 12g) laid them over the trunk, 198 violations and 11 shorts at
-  sign-off, with the router's own check clean, so that step is not part of the flow.
+  ordinary nets, which repairs what the held route left (1 violation in pass 13b).
+- That route in place must not be what lays wires beside the trunk. Its check holds the neighbours of the trunk's
+  0.12 um M5 pieces to the spacing of thin wires, as if it read the trunk from the database at its layers'
+  default width: on build c4 of commit ``6f2356f`` it found none of the 6 M5 spacing violations that sign-off
+  found (at ``net8449`` and ``net8599`` 63.7 nm corner to corner, against the 72 nm that the LEF's width table
+  gives a 0.12 um wire), and all of them once the trunk's wide pieces were added to it as patches; with those patches, its repair rerouted the
+  trunk. Before pass 13a the held route left 106 violations, and the route in place relaid their nets beside the
+  trunk (pass 12f: 6 sign-off violations; pass 12g, with those nets freed: 198 and 11 shorts).
+- The trunk check compares each trunk net's raw path, patches included, and its shapes.
 - The held route needs a session of its own: held as special nets in the round's database, read from ``.odb``,
   30 of the lane's nets stopped the router on DRT-0053.
 

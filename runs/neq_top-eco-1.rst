@@ -99,3 +99,46 @@ violations at the first iteration, SS setup +1.5 ps). The rounds ran on 6 thread
        row), routing failed with 198 violations between the trunk and the nets routed in place, among them 11
        shorts (``clock_trunk_node_0_3_out`` to ``net8463`` on M5 at (226.5, 124.6) um), which LVS found as 2
        shorted groups. The router's own check had passed them.
+
+Build ``c4``
+============
+
+Passes 13a and 13b ran on the clean build ``c4`` of commit ``6f2356f`` (8 threads), whose top failed sign-off's
+routing check on 6 M5 spacing violations between the trunk and 5 nets, as 12f had. The probes and rounds ran on 4
+or 6 threads, outside make.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Pass
+     - What was run
+     - Result
+   * - 13a
+     - Sign-off's routing check (``--only routing``) on c4's routed top before the ECO, and the router's check
+       (``drt::check_drc``) on c4's final top in a box round the 6 markers, as routed, with the trunk's rule
+       given the LEF table's spacing (72 nm on M5, M6 and M7), and with each of the trunk's 694 pieces wider
+       than its layer's minimum added again to its net as a patch
+     - Before the ECO: 0 routing violations. The router's check: none of the 6 as routed and none with the
+       rule's spacing; all 6 with the patches. At ``net8599`` a patch of the net ends 59 nm above and 24 nm
+       beside a 0.12 um trunk piece on M5: 63.7 nm corner to corner, where the width table asks 72. With the
+       patches, the router's repair cleared the 6 and rerouted ``clock_trunk_repeater_2_out``, so the patches
+       are no way to route.
+   * - 13a
+     - c4's held route of the ECO (its DEF and trunk list, 8 iterations, 6 threads) with the held boxes as
+       before; with keep-outs round each wide held box; with the nets of the remaining violations freed and
+       routed again in the held session; and with the held boxes as stripes
+     - As before: 106 left (69 on M6, 36 on M5), many of them markers a few nm wide at the end of a held M6
+       piece 80 nm (half its width) past the piece's true end: the router reads a special box of shape type NONE
+       as a path that runs on past each end. Keep-outs: 351 left. Freed and routed again: 114. Stripes: 1,297
+       after the first iteration, 72, 34, 18, 3, 1 after the eighth (a short on M2 between ``_04594_`` and
+       ``net13145``). Adopted in commit ``067910b``, with the trunk check on raw paths.
+   * - 13b
+     - The ECO, fix round and finish of commit ``067910b`` on c4's routed top, then the top's sign-off
+     - ECO: setup repair to +12.7 ps, 48 hold buffers, 181 nets routed again, held route 1 violation, route in
+       place 0, trunk unchanged (raw paths), 1 kept net laid again, SS setup +1.4 ps, FF hold +6.7 ps. Fix
+       round: 16 nets split for slew, held route 0 violations, 0 kept nets laid again, SS +15.9 ps, FF hold
+       +9.9 ps. Sign-off: routing passed (0 violations; only its pending row failed), slack (SS setup +11.8 ps,
+       FF hold +10.1 ps), electrical, drc, lvs, clocks (skew 46.6 ps) and every other design check passed;
+       levels and record failed, since this folder held no sign-off run of the lane (the top's power counted
+       without the lanes', 12.5 mW). Wire 411,026 um.

@@ -1,31 +1,31 @@
 name,figure,value
 neq_lane,bench_latency_cycles,12
 neq_lane,bench_symbols_per_cycle,48
-neq_lane,cell_area_um2,5701.25
+neq_lane,cell_area_um2,5696.35
 neq_lane,core_area_um2,13796.6
 neq_lane,die_area_um2,14317.3
 neq_lane,excepted_endpoints,0
 neq_lane,exceptions,4
-neq_lane,hold_slack_ns,0.009894
+neq_lane,hold_slack_ns,0.000629
 neq_lane,period_ns,0.9645
-neq_lane,power_mw,37.0173
-neq_lane,setup_slack_ns,0.015866
+neq_lane,power_mw,37.0153
+neq_lane,setup_slack_ns,0.002572
 neq_lane,synth_cells,48980
 neq_lane,timed_endpoints,13956
-neq_lane,wire_length_um,285758
+neq_lane,wire_length_um,285728
 neq_top,bench_latency_cycles,12
 neq_top,bench_symbols_per_cycle,48
-neq_top,cell_area_um2,1782.1
+neq_top,cell_area_um2,1780.36
 neq_top,core_area_um2,20867
 neq_top,die_area_um2,155568
 neq_top,excepted_endpoints,4555
 neq_top,exceptions,13
-neq_top,hold_slack_ns,0.010003
+neq_top,hold_slack_ns,0.010071
 neq_top,max_delays_ns,13.4645
 neq_top,period_ns,0.9645
-neq_top,power_mw,308.616
-neq_top,setup_slack_ns,0.008475
+neq_top,power_mw,308.602
+neq_top,setup_slack_ns,0.011765
 neq_top,synth_cells,8098
 neq_top,throughput_gbps,99.5334
 neq_top,timed_endpoints,13625
-neq_top,wire_length_um,411008
+neq_top,wire_length_um,411026

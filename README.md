@@ -11,21 +11,20 @@ and serves an AHB-Lite register port on the fabric clock.
 
 ## Status
 
-Release 1.0 (commit `7eaa2c5`, release run 10, below) is the last build signed off at both levels. Release 1.1 is
-not declared. **Release run 11** (`runs/release-11.rst`), a `make signoff` of commit `a997996` from a fresh clone
-with an empty build folder, gave a lane with **SIGNOFF PASS** (27 checks, `--release` 28) and a top with
-**SIGNOFF FAIL** (setup -4.9 ps at SS and 9 pins over the slew limit) after its ECO had routed the clock trunk
-again. The head's top ECO now keeps the trunk's wires and routes again only the nets it changes
-(`runs/neq_top-eco-1.rst`). On build `c3` (a top routed from commit `d57c063`, its rounds run outside make),
-that flow gave a top whose slack and electrical checks passed at sign-off (pass 12g) but whose routing failed:
-the router's check in the round's own session passes wires beside and over the trunk that sign-off rejects (6
-M5 spacing violations in pass 12f, 198 and 11 shorts in pass 12g, whose extra step is not kept). A clean
-`make signoff` of the head has not run; a clean build of commit `6f2356f` (`c4`, from a fresh clone on 8 threads) was
-still running its top when these figures were written. Its lane gave **SIGNOFF PASS** (28 checks passed, run
-with `signoff run signoff/neq_lane.toml` on that build), with setup +2.6 ps at SS (into
-`u_outlayer.weight_segment[8].u_gate.u_icg/ENA`) and hold +0.6 ps at FF (`cfg_row[0]` into `u_wram0`), and
-its top's route and ECO read the same slack as pass 12f's (SS +1.5 and +0.9 ps). Figures in this
-section come from release run 11 and passes 11a to 12g.
+**Release run 12** (`runs/release-12.rst`), a `make signoff` of commit `067910b` on 8 threads from a fresh clone
+with an empty build folder (its checkout moved to `6734078`, which changes only `signoff/pending`, before the
+sign-off runs), gave **SIGNOFF PASS** at both levels: the lane with 27 checks (`--release`: 28) at setup +2.6 ps
+and hold +0.6 ps (thin), the top with 29 checks at setup +11.8 ps and hold +10.1 ps, 0 routing violations.
+40 of 42 own checks passed, flat timing among them; RC correlation failed at both levels (lane -8.18% and 2.20%,
+top +30.56% and 3.98%, against 5% and 2%), so the requirements' second exit criterion is not met. Release 1.1
+is not declared: no second clean build of that commit has run (its 36 stage results equal those of clean build
+`c4` through the top's route and of pass 13b after it), `--release` has not run on the top, and `make handoff`
+has not run from this build. Release 1.0 (commit `7eaa2c5`, release run 10, below) is the last release. A clean
+rebuild of release 1.0's commit failed the top's sign-off, and release run 11 (commit `a997996`) failed the top's
+sign-off on setup and slew after its ECO had routed the clock trunk again. The top's rounds now keep the trunk:
+they route the changed nets around it held as special nets, whose boxes the router reads as drawn once they are
+stripes (pass 13a, `runs/neq_top-eco-1.rst`). Figures in this section come from release runs 11 and 12 and
+passes 11a to 13b.
 
 What changed since release 1.0 (`runs/repeat-1.rst`):
 
@@ -39,7 +38,8 @@ What changed since release 1.0 (`runs/repeat-1.rst`):
   pins without access point, or slack more than 50 ps below the stage before.
 - Pins without access point (DRT-1231) came from routing around kept wires, not from the ECO's cells: each ECO
   round now routes every net but the trunk's again, and a reported pin gets its own net routed again.
-- The clock trunk's cells are fixed from the clock tree stage on, and a round fails if any trunk shape changes.
+- The clock trunk's cells are fixed from the clock tree stage on, and a round fails if any trunk net's raw path
+  or shape changes.
   The top's rounds route the changed nets in a session read from DEF with the trunk held as special nets, copy
   the wires back (each compared with the route's) and repair in place; the route stage of the top routes once
   more from its written database, which cleared 5 trunk violations that the router saw only on reading it back
@@ -148,10 +148,11 @@ of both levels, SLVT share, and the floorplan and scan targets.
 
 Open (rows in `signoff/pending`):
 
-- The top's sign-off on the current flow: routing. With the trunk held through the ECO (passes 12f and 12g,
-  `runs/neq_top-eco-1.rst`), sign-off found spacing violations and shorts between the trunk and nets that the
-  router's own check had passed. Release run 11's flat timing failed at SS (-12.2 ps) and has not run since.
-- RC correlation: release run 11 read -8.23% at worst and 2.06% mean absolute error at the lane
+- Release 1.1: a second clean build of the release commit, `--release` on the top and `make handoff` from the
+  build have not run (release run 12 passed sign-off at both levels and flat timing; the top's routing, open after
+  passes 12f and 12g, passed there and in pass 13b).
+- RC correlation: release run 12 read -8.18% and 2.20% at the lane and +30.56% and 3.98% at the top. Release run
+  11 read -8.23% at worst and 2.06% mean absolute error at the lane
   (`u_outlayer.weight_segment[9].u_gate.u_icg/ENA`) and -20.46% and 3.05% at the top (map inputs into
   `u_burst.take_entry`, whose sign changed again from release run 10's +42.50%), against 5% and 2%. The
   lane's loss lies in guides that the router lifts off M2 and in the vias' capacitance, which the estimate lacks;
