@@ -108,7 +108,7 @@ route); its clean build, release run 9, stopped in the lane's ECO on a pin witho
 
 ## Targets and results
 
-Figures from release run 10 (commit `7eaa2c5`); `runs/signoff.csv` holds the figures that run recorded.
+Figures from release run 10 (commit `7eaa2c5`); `runs/signoff.csv` holds the figures that release run 12 (commit `067910b`) recorded.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
