@@ -378,6 +378,16 @@ stay within 5% and the mean of the absolute errors within 2%.
      - fitted to the run above, worst paths weighted for capacitance
      - +8.23% (``u_wram0.u_ram/addr_in[5]``)
      - 1.44%
+   * - lane
+     - release run 13, the build of release 1.1
+     - lane route 4's fit, in use
+     - -8.18% (``u_outlayer.weight_segment[9].u_gate.u_icg/ENA``)
+     - 2.20%
+   * - top
+     - release run 13, the build of release 1.1
+     - release run 1's fit, in use
+     - +30.56% (``u_burst.take_entry[9]``)
+     - 3.98%
 
 On the lane the fit brought the mean within its limit, and the worst endpoints left are SRAM address and write-data
 inputs, whose wires global route overestimates. The top missed both limits with the lane's fit. In its second
@@ -460,54 +470,72 @@ The hold margins are not part of that check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 16 16 16
+   :widths: 16 12 12 12 12 12 12 12
 
    * - Worst setup slack at SS less the margin
+     - Lane, release run 13
+     - Top, release run 13
      - Lane, release run 10
      - Top, release run 10
      - Lane, lane route 4
      - Lane, release run 1
      - Top, release run 1
    * - placement
+     - -1.6 ps
+     - -0.3 ps
      - -4.3 ps
      - -33.0 ps
      - -7.9 ps
      - -1.8 ps
      - -34.1 ps
    * - clock tree
+     - +2.1 ps
+     - 0.0 ps
      - +1.8 ps
      - +3.3 ps
      - +0.5 ps
      - +4.5 ps
      - +1.1 ps
    * - global route
+     - +0.1 ps
+     - +0.2 ps
      - +0.3 ps
      - +1.0 ps
      - 0.0 ps
      - +0.2 ps
      - +5.6 ps
    * - detailed route
+     - +7.7 ps
+     - -3.5 ps
      - -24.2 ps
      - -5.9 ps
      - +21.8 ps
      - -17.9 ps
      - -52.9 ps
    * - final, extracted
+     - +2.6 ps
+     - +15.9 ps
      - +15.9 ps
      - +6.8 ps
      - +27.1 ps
      - +5.9 ps
      - -50.3 ps
    * - largest distance from the final slack
+     - 5.1 ps
+     - 19.4 ps
      - 40.1 ps
      - 39.8 ps
      - 35.0 ps
      - 23.8 ps
      - 55.9 ps
 
-Release run 10, the release build, ran with the margins of the table above; the earlier columns ran with 20 ps at
-placement. Its lane's detailed route stood 40.1 ps under the final slack, since the lane's ECO now repairs setup on
-the extraction, and its top's placement 39.8 ps, since placement then timed the burst map's inputs from buffers in
+Release run 13, the build of release 1.1, ran with the margins of the stage table above (20 ps at placement);
+release run 10 ran with 10 ps at placement, and the columns of lane route 4 and release run 1 with 20 ps. In release
+run 13 every stage of both levels lay within 19.4 ps of its final slack: the top's placement read 19.7 ps against
+its 20 ps margin, now that the burst map's input buffers stand at the channel's mouth from placement on, and its
+detailed route, which has no repair, stood 19.4 ps under the final slack that the ECO and fix round's setup repair
+reached. In release run 10 the lane's detailed route stood 40.1 ps under the final slack, since the lane's ECO
+repairs setup on the extraction, and the top's placement 39.8 ps, since placement then timed the burst map's inputs from buffers in
 the spine that moved to the channel's mouth only at the clock tree stage.
 
 In release run 1 the top's clock tree and global route stood 51.4 and 55.9 ps above its final slack, because its

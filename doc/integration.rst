@@ -14,7 +14,7 @@ Outline and placement
 =====================
 
 The block is a hard macro of 623.268 by 249.600 um (155,568 um2, 2.497:1), as laid out by the floorplan of release
-run 10, the release build. Eight instances of the hardened lane ``neq_lane``, each 143.316 by 99.900 um, stand in
+run 13, the build of release 1.1. Eight instances of the hardened lane ``neq_lane``, each 143.316 by 99.900 um, stand in
 two rows of four along a horizontal spine 37.8 um high, which spans y = 105.9 to 143.7 um and holds the top's
 standard cells. Lane 2c is placed R0 in the south row and lane 2c+1 mirrored (MX) in the north row of column c, so
 every lane faces the spine. The channels between the columns and at the west and east edges are 9.900 to 10.080 um
@@ -65,7 +65,7 @@ layers.
 Pins
 ====
 
-Positions are measured from the die's southwest corner, as placed by the floorplan of release run 10, the release build.
+Positions are measured from the die's southwest corner, as placed by the floorplan of release run 13, the build of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +155,7 @@ at the die's edge as well.
 Current and drop
 ----------------
 
-Each rail carries the whole current of the instance: release run 10 drew 308.6 mW on the workload at TT, 441 mA a
+Each rail carries the whole current of the instance: release run 13 drew 308.6 mW on the workload at TT, 441 mA a
 rail, which is 6.8 mA a VDD bump and 7.3 mA a VSS bump on average. The current of the most loaded single bump was
 not read out of the analysis.
 
@@ -170,11 +170,11 @@ share of the typical corner's 0.7 V, at which the power is analysed.
    * - Level
      - Share
      - At 0.7 V
-     - Release run 10, sign-off
+     - Release run 13, sign-off
    * - lane, from its M6 straps to its cells
      - 1%
      - 7 mV
-     - 0.254% on VDD, 0.162% on VSS
+     - 0.253% on VDD, 0.173% on VSS
    * - top, from the bumps to the lanes' straps and the spine's cells
      - 2%
      - 14 mV
@@ -210,25 +210,25 @@ of each clock pin, the lanes' trees included, and the hand-off SDC states it for
 
    * - Figure
      - Limit
-     - Release run 10
+     - Release run 13
    * - ``line_clk`` insertion, latest register, SS
      - 595 ps
-     - 562.6 ps (flat clock check)
+     - 582.1 ps (flat clock check)
    * - ``line_clk`` skew over all registers of both levels, SS
      - 100 ps
-     - 59.1 ps (flat clock check)
+     - 60.4 ps (flat clock check)
    * - mean ``line_clk`` arrival at the port registers, SS and FF
      -
-     - 491.0 ps and 367.5 ps (top sign-off)
+     - 508.6 ps and 384.7 ps (top sign-off)
    * - ``line_clk`` port register skew, SS
      - 5% of the period, 48.2 ps
-     - 14.6 ps (top sign-off)
+     - 16.6 ps (top sign-off)
    * - mean ``fab_clk`` arrival at the port registers, SS and FF
      -
-     - 231.6 ps and 137.7 ps (top sign-off)
+     - 207.0 ps and 124.3 ps (top sign-off)
    * - ``fab_clk`` port register skew, SS
      - 5% of the period, 125 ps
-     - 32.3 ps (top sign-off)
+     - 31.5 ps (top sign-off)
 
 The fabric clock enters at the north edge, among the north pins above the channel between columns 1 and 2. A
 buffer fixed at the mouth of the channel below the north pins takes it from the pin, so the chip's driver sees only
@@ -326,15 +326,15 @@ a hold check.
    :widths: 45 55
 
    * - Timing of the block alone
-     - Release run 10
+     - Release run 13
    * - setup at SS, worst slack, both modes
-     - +8.5 ps (``map_sync`` to ``u_burst.queue_entry[42]``), top sign-off
+     - +11.8 ps (``map_sync`` to ``u_burst.queue_entry[88]``), top sign-off
    * - hold at FF, worst slack, both modes
-     - +10.0 ps (a scan link in ``u_window``), top sign-off
+     - +10.1 ps (a scan link in ``u_window``), top sign-off
    * - setup at SS, flat over both levels, functional mode
-     - +2.5 ps, flat timing check
+     - +6.3 ps, flat timing check
    * - hold at FF, flat over both levels, both modes
-     - +10.0 ps in both modes, flat timing check
+     - +8.6 ps in both modes, flat timing check
 
 
 Resets and start-up
@@ -420,7 +420,7 @@ SRAM enables low, so shifting never reaches the SRAMs, and opens the gates throu
    * - Chains
      - Clock
      - Flip-flops
-     - Length in release run 10
+     - Length in release run 13
    * - 2k and 2k+1
      - ``line_clk``
      - chains 0 and 1 of lane k
@@ -436,7 +436,7 @@ SRAM enables low, so shifting never reaches the SRAMs, and opens the gates throu
 
 The chains are stitched by location after placement, so the order within a chain is in the netlist only. The kit's
 scan flip-flop ``SDFHx1`` has only an inverted output, so the data is inverted at each link of a chain, and the
-pattern generator must read the chains from the netlist. The scan shift simulation of release run 10 shifted all
+pattern generator must read the chains from the netlist. The scan shift simulation of release run 13 shifted all
 19 chains, 28,815 flip-flops, through both levels' final netlists.
 
 
@@ -451,7 +451,7 @@ cycle at 1.0368 GHz, with the final netlist and extracted parasitics.
    :widths: 60 40
 
    * - Figure
-     - Release run 10, sign-off
+     - Release run 13, sign-off
    * - one instance, eight lanes included
      - 308.6 mW
    * - one lane

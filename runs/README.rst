@@ -6,7 +6,8 @@ Each row is one run of the flow that decided something. Slack figures are at SS 
 clock tree they use ideal clocks. The records beside this file give the cause and the fix. The pictures
 ``neq_top-final.png`` and ``neq_lane-final.png`` are the final layouts of release run 10 (commit ``7eaa2c5``),
 ``neq_top-release-11.png`` and ``neq_lane-release-11.png`` those of release run 11 (commit ``a997996``),
-``neq_top-release-12.png`` and ``neq_lane-release-12.png`` those of release run 12 (commit ``067910b``), and
+``neq_top-release-12.png`` and ``neq_lane-release-12.png`` those of release run 12 (commit ``067910b``) and of
+release run 13 (commit ``098344d``, release 1.1), whose finish stage wrote the same pictures byte for byte, and
 ``neq_top-eco-12g.png`` the final layout of pass 12g's top (build c3), ``neq_top-mouth-7.png`` shows release run 7's top at its north edge over the middle channel, with the rows of the map's input
 buffers and the channel's wires.
 
@@ -743,3 +744,39 @@ buffers and the channel's wires.
      - 0
      -
      - release-12.rst
+   * - release run 13, lane (``098344d``, clean, release 1.1)
+     - sign-off
+     - +2.6
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     -
+     - release-13.rst
+   * - release run 13, top (``098344d``, clean, release 1.1)
+     - sign-off
+     - +11.8
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     -
+     - release-13.rst
+   * - build c8, lane (``098344d``, clean, the repeat)
+     - sign-off
+     - +2.6
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     -
+     - release-13.rst
+   * - build c8, top (``098344d``, clean, the repeat)
+     - sign-off
+     - +11.8
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     -
+     - release-13.rst

@@ -7,59 +7,78 @@ fixed 8-bit hidden layers and an output layer that a gear-shift LMS adapts per b
 in two 256x128 SRAMs per lane. The top builds the lane windows, runs the burst controller on the MAC's burst map
 and serves an AHB-Lite register port on the fabric clock.
 
-![Top level of release run 10 after routing: eight lanes in two rows along the spine, the north pins above the channel between columns 1 and 2 with the rows of the map's input buffers at its mouth, the line clock entering at the southwest corner](runs/neq_top-final.png)
+![Top level of release runs 12 and 13 (the same layout) after routing: eight lanes in two rows along the spine, the north pins above the channel between columns 1 and 2 with the rows of the map's input buffers at its mouth, the line clock entering at the southwest corner](runs/neq_top-release-12.png)
 
 ## Status
 
-**Release run 12** (`runs/release-12.rst`), a `make signoff` of commit `067910b` on 8 threads from a fresh clone
-with an empty build folder (its checkout moved to `6734078`, which changes only `signoff/pending`, before the
-sign-off runs), gave **SIGNOFF PASS** at both levels: the lane with 27 checks (`--release`: 28) at setup +2.6 ps
-and hold +0.6 ps (thin), the top with 29 checks at setup +11.8 ps and hold +10.1 ps, 0 routing violations.
-40 of 42 own checks passed, flat timing among them; RC correlation failed at both levels (lane -8.18% and 2.20%,
-top +30.56% and 3.98%, against 5% and 2%), so the requirements' second exit criterion is not met. Release 1.1
-is not declared: no second clean build of that commit has run (its 36 stage results equal those of clean build
-`c4` through the top's route and of pass 13b after it), `--release` has not run on the top, and `make handoff`
-has not run from this build. Release 1.0 (commit `7eaa2c5`, release run 10, below) is the last release. A clean
-rebuild of release 1.0's commit failed the top's sign-off, and release run 11 (commit `a997996`) failed the top's
-sign-off on setup and slew after its ECO had routed the clock trunk again. The top's rounds now keep the trunk:
-they route the changed nets around it held as special nets, whose boxes the router reads as drawn once they are
-stripes (pass 13a, `runs/neq_top-eco-1.rst`). Figures in this section come from release runs 11 and 12 and
-passes 11a to 13b.
+**Release 1.1** is the state of commit `098344d`, built by **release run 13** (`runs/release-13.rst`), a
+`make signoff THREADS=8` from a fresh clone with an empty build folder. It passed sign-off at both levels:
 
-What changed since release 1.0 (`runs/repeat-1.rst`):
+- the lane: **SIGNOFF PASS** (27 checks; `--release`: SIGNOFF PASS, 28 checks), setup +2.6 ps at SS and hold
+  +0.6 ps at FF, both thin;
+- the top: **SIGNOFF PASS** (29 checks; `--release`: SIGNOFF PASS, 30 checks), setup +11.8 ps at SS, hold
+  +10.1 ps at FF, no routing violation.
+
+A second clean build of the same commit, run beside it (build `c8`), gave the same content in all 36 stage results
+of both levels (`make compare-builds`), the final GDS, netlist and SPEF included, and the same sign-off verdicts;
+release run 12 (commit `067910b`, the same flow) had given them too. `make handoff` built both levels' hand-off
+folders from release run 13 on a checkout without local changes, shift-mode views included.
+
+Release run 13's own checks passed 40 of 42. RC correlation failed at both levels (lane -8.18% worst and 2.20%
+mean absolute error, top +30.56% and 3.98%, against 5% and 2%), so **the requirements' second exit criterion is not
+met**: RC correlation stays open in `signoff/pending`, with the attempts listed below.
+
+Figures in this README come from release run 13 unless a line names another run. The commits after `098344d`
+change only documents and `signoff/pending`, which no stage reads.
+
+Earlier releases: release 1.0 (commit `7eaa2c5`, release run 10) passed sign-off at both levels on one clean build,
+but a clean rebuild of its flow (commit `781c9d1`) failed the top's sign-off, and release run 11 (commit `a997996`)
+failed the top's sign-off on setup and slew after its ECO had routed the clock trunk again.
+
+## Release 1.1
+
+Commit `098344d`; release run 13 (`runs/release-13.rst`, stage hashes in `runs/release-13.hashes`, SHA-256 of the
+final GDS, netlist and SPEF of both levels in the record). Its layout pictures are byte for byte those of release
+run 12, `runs/neq_top-release-12.png` and `runs/neq_lane-release-12.png`. The RTL is that of commit `a9e1b87`, as in
+release 1.0.
+
+What changed since release 1.0 (`runs/repeat-1.rst`, `runs/neq_top-eco-1.rst`):
 
 - A build repeats at its thread count. `optimize_mirroring`, whose result followed the session's memory layout,
-  is replaced by the flow's own mirroring pass. Two builds of commit `35bd7fb` and release run 11 gave the lane
-  the same placement, clock tree, global route and detailed route. A complete second build of one commit has not
-  run yet.
+  is replaced by the flow's own mirroring pass. Release run 13 and build `c8` of the same commit agree in every
+  stage result, and with release run 12.
 - `make stage-hashes` and `make compare-builds OTHER=...` hash each stage's result by content and name the first
-  that differs between two builds or a build and a record (`runs/release-11.hashes`).
+  that differs between two builds or a build and a record.
 - The detailed route, ECO, fix round and finish stage fail the build on router violations, nets without wires,
   pins without access point, or slack more than 50 ps below the stage before.
 - Pins without access point (DRT-1231) came from routing around kept wires, not from the ECO's cells: each ECO
-  round now routes every net but the trunk's again, and a reported pin gets its own net routed again.
-- The clock trunk's cells are fixed from the clock tree stage on, and a round fails if any trunk net's raw path
-  or shape changes.
-  The top's rounds route the changed nets in a session read from DEF with the trunk held as special nets, copy
-  the wires back (each compared with the route's) and repair in place; the route stage of the top routes once
-  more from its written database, which cleared 5 trunk violations that the router saw only on reading it back
-  (passes 12a to 12g). The top's ECO repairs setup 10 ps past zero, and its fix round no longer lays long nets
-  on M2 afresh (no pin over the slew limit in passes 12f and 12g).
-- Commit `9f9cbab` fixes the burst map's input buffers at the channel's mouth at placement and sets the placement
-  margin back to 20 ps (passes 11a and 11b, `runs/neq_top-place-3.rst`), measured to global route only.
+  round of the lane routes every net again, and a reported pin gets its own net routed again.
+- The clock trunk's cells are fixed from the clock tree stage on, and a round fails if any trunk net's raw path or
+  shape changes. The top's rounds route the changed nets in a session read from DEF with the trunk held as special
+  nets, whose boxes the router reads as drawn once they are stripes, copy the wires back and repair in place.
+- The burst map's input buffers are fixed at the channel's mouth from placement on, and the placement margin is
+  back at 20 ps. Every stage of both levels lay within 19.4 ps of its final slack in release run 13.
 - The hand-off has shift-mode views (SS and FF) of both levels, in which every scan port is timed.
-- RC correlation: the lane's attempts (`runs/rc-correlation-2.rst`) reached -5.46% and 1.57% on a run of their
-  own, short of 5%. At the top (`runs/rc-correlation-3.rst`) the guides already lie on the routed layers; the
-  loss is coupling to packed neighbours, which one value per layer cannot hold. M3 and M4 thinned in global
-  route read -28.80% and 3.44%; a spacing rule on 140 long nets did not finish its detailed route.
+- Every release record lists the SHA-256 of the final GDS, netlist and SPEF of both levels.
+
+What remains open:
+
+- RC correlation at both levels (above). Four kinds of attempt are recorded: per-layer fits
+  (`runs/rc-correlation-1.rst`), M2 thinned in the lane's global route and a refit (`runs/rc-correlation-2.rst`,
+  -5.46% and 1.57% on a run of its own), the top's packed layers thinned and a spacing rule on its long nets
+  (`runs/rc-correlation-3.rst`), and a capacitance for each net from the global route's track usage, fitted on one
+  run and judged on two others (`runs/rc-correlation-4.rst`). None met 5% and 2%. The top's worst paths run long
+  wires that the detailed router packs side by side or lays alone whatever the gcells' usage, and one value per
+  layer lands between the two.
+- The lane's slack at sign-off is thin (setup +2.6 ps, hold +0.6 ps into `u_wram0`, an estimate).
 
 ## Release 1.0
 
 Release 1.0 is the state of commit `7eaa2c5` as built by **release run 10**, a `make signoff` from a fresh clone
 with an empty build folder, recorded in `runs/release-10.rst`. Both levels come from the RTL of commit `a9e1b87`.
-**Release run 10 (commit `7eaa2c5`) passed sign-off (SIGNOFF PASS) at both levels**, and no other recorded build
-has passed it at the top. A clean rebuild of commit `781c9d1` did not give the same block, and its top failed
-sign-off (below).
+**Release run 10 (commit `7eaa2c5`) passed sign-off (SIGNOFF PASS) at both levels**; until release run 12 no other
+recorded build passed it at the top. A clean rebuild of commit `781c9d1`, release 1.0's flow, did not give the same
+block, and its top failed sign-off (`runs/repeat-1.rst`).
 
 - The lane: **SIGNOFF PASS** (27 checks): setup +15.9 ps at SS, hold +9.9 ps at FF, 0.254% static drop,
   37.02 mW. `signoff run --release` on the same build: SIGNOFF PASS (28 checks).
@@ -108,28 +127,28 @@ route); its clean build, release run 9, stopped in the lane's ECO on a pin witho
 
 ## Targets and results
 
-Figures from release run 10 (commit `7eaa2c5`); `runs/signoff.csv` holds the figures that release run 12 (commit `067910b`) recorded.
+Figures from release run 13 (commit `098344d`); `runs/signoff.csv` holds the figures that its `--record` wrote.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 48 soft symbols a cycle, 99.5 Gb/s | 48 a cycle, 99.53 Gb/s | both sign-offs' bench |
 | Latency, samples to soft symbols | at most 14 cycles | 12 cycles | bench |
 | LMS loop, weight use to update in use | at most 8 cycles | 7 cycles | LMS loop bench |
-| Line clock, setup at SS | 0.9645 ns | lane +15.9 ps; top +8.5 ps; flat +2.5 ps | sign-off, flat timing |
-| Hold at FF | 8 ps uncertainty | lane +9.9 ps into `u_wram0` (estimate); top +10.0 ps; flat +10.0 ps | sign-off, flat timing |
+| Line clock, setup at SS | 0.9645 ns | lane +2.6 ps; top +11.8 ps; flat +6.3 ps | sign-off, flat timing |
+| Hold at FF | 8 ps uncertainty | lane +0.6 ps into `u_wram0` (estimate); top +10.1 ps; flat +8.6 ps | sign-off, flat timing |
 | Lane size | about 28,000 cells | 48,980 cells after synthesis, 45,976 signed off (buffers and ties aside) | lane sign-off |
 | Top size | about 12,000 cells | 8,098 after synthesis, 7,705 signed off (buffers and ties aside) | top sign-off |
 | Die area (goal) | at most 160,000 um2, about 2.5:1 | 623.268 x 249.600 um, 155,568 um2, 2.497:1 | top sign-off, floorplan check |
 | Lane starting utilization | 52% | 52.01% | floorplan check |
 | Channels | at most 12 um | 9.900 to 10.080 um, 6.0 um north and south | floorplan check |
-| Insertion delay, skew | 595 ps, 100 ps | flat at SS: 562.6 ps, 59.1 ps | flat clock check |
-| Clock slew at the registers | 60 ps at TT | lane 42.5 ps, top 30.8 ps | sign-off |
-| Slew limit | 320 ps; the views' data inputs 200 ps (lane) and 100 ps (top) | lane 275.3 ps; top 307.5 ps | sign-off |
-| Static IR drop | 3% (1% lane, 2% top) | estimates: lane 0.254%; top 1.340% (VDD), 0.900% (VSS) | sign-off |
+| Insertion delay, skew | 595 ps, 100 ps | flat at SS: 582.1 ps, 60.4 ps | flat clock check |
+| Clock slew at the registers | 60 ps at TT | lane 42.5 ps, top 29.8 ps | sign-off |
+| Slew limit | 320 ps; the views' data inputs 200 ps (lane) and 100 ps (top) | lane 294.1 ps; top 318.4 ps | sign-off |
+| Static IR drop | 3% (1% lane, 2% top) | estimates: lane 0.253% (VDD), 0.173% (VSS); top 1.340% (VDD), 0.900% (VSS) | sign-off |
 | Power on the workload, TT | | estimates: lane 37.02 mW; top 308.6 mW | sign-off |
-| RC correlation | 5% per path, 2% mean | lane -12.82%, 1.49%; top +42.50%, 4.78% | RC correlation check |
-| Stage margins | each stage within 50 ps of the final slack | lane 14.1 to 40.1 ps; top 3.5 to 39.8 ps | stage margin check |
-| SLVT share | at most 28% of cells | lane 1.09%, top 1.97% | SLVT check |
+| RC correlation | 5% per path, 2% mean | lane -8.18%, 2.20%; top +30.56%, 3.98% (not met) | RC correlation check |
+| Stage margins | each stage within 50 ps of the final slack | lane within 5.1 ps; top within 19.4 ps | stage margin check |
+| SLVT share | at most 28% of cells | lane 1.13%, top 2.08% | SLVT check |
 | Scan | chains of at most 2,500 flops, each shifted | 19 chains through both levels, longest 1,660 flops, all shifted | scan shift check |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.8% and 99.6% | sign-off |
 
@@ -138,52 +157,32 @@ counted for each SRAM, as the Toliman-NEQ integration notes explain in section *
 
 ## What is closed and what is open
 
-Closed, on release run 10: the specification (doc/interface.rst, doc/plan.rst) and its reviews
+Closed, on release run 13: the specification (doc/interface.rst, doc/plan.rst) and its reviews
 (doc/design_review.rst), the reference model, the RTL of both levels, frozen at commit `a9e1b87`, the testbench with
-coverage and mutants at both levels, the reshaped floorplan within its area goal, both levels from synthesis to GDS
-with SIGNOFF PASS in one clean `make signoff`, the top's supply mesh within its drop limit, its clock trees within
-their slew limit, the hand-off views of both levels (`make handoff`), and these own checks: scan shift through all
-19 chains, the four-state check, the LMS loop, flat timing in both modes, flat insertion and skew, the stage margins
-of both levels, SLVT share, and the floorplan and scan targets.
+coverage and mutants at both levels, the floorplan within its area goal, both levels from synthesis to GDS with
+SIGNOFF PASS in one clean `make signoff` and with `--release`, a second clean build of the same commit equal in every
+stage result, the top's supply mesh within its drop limit, its clock trees within their slew limit, the hand-off
+views of both levels in both modes (`make handoff`), and these own checks: scan shift through all 19 chains, the
+four-state check, the LMS loop, flat timing in both modes, flat insertion and skew, the stage margins of both levels,
+SLVT share, and the floorplan and scan targets.
 
 Open (rows in `signoff/pending`):
 
-- Release 1.1: a second clean build of the release commit, `--release` on the top and `make handoff` from the
-  build have not run (release run 12 passed sign-off at both levels and flat timing; the top's routing, open after
-  passes 12f and 12g, passed there and in pass 13b).
-- RC correlation: release run 12 read -8.18% and 2.20% at the lane and +30.56% and 3.98% at the top. Release run
-  11 read -8.23% at worst and 2.06% mean absolute error at the lane
-  (`u_outlayer.weight_segment[9].u_gate.u_icg/ENA`) and -20.46% and 3.05% at the top (map inputs into
-  `u_burst.take_entry`, whose sign changed again from release run 10's +42.50%), against 5% and 2%. The
-  lane's loss lies in guides that the router lifts off M2 and in the vias' capacitance, which the estimate lacks;
-  M2 at 0.65 in global route read -5.46% and 1.57% on a run of its own and a refit +8.23% and 1.44%, neither
-  adopted (`runs/rc-correlation-2.rst`). Three fits at each level came before (`runs/rc-correlation-1.rst`). No
-  attempt ran at the top this time: where the 60 ps of `map_start[3]` go, region adjustments at the north
-  channel's mouth and at the lanes' `cfg_wdata` pins are not yet measured. While this stays open, the
-  requirements' second exit criterion is not met.
-- A complete second build of one commit, compared stage by stage, has not run. The lane repeats through its
-  detailed route in builds `c3` and `c4` (SHA-256 of every stage equal) as it did in three builds before; the
-  top's stages have been built once on each flow.
-- The placement margin of 20 ps gave the lane a new placement, which passes sign-off with setup +2.6 ps at SS
-  and hold +0.6 ps at FF (build `c4`): both thin, against +15.7 and +1.2 ps in release run 11.
+- RC correlation at both levels: release run 13 read -8.18% and 2.20% at the lane
+  (`u_outlayer.weight_segment[9].u_gate.u_icg/ENA`) and +30.56% and 3.98% at the top (`u_burst.take_entry[9]`),
+  against 5% and 2%. While this stays open, the requirements' second exit criterion is not met. The attempts and
+  what limits them are listed under *Release 1.1*.
 
-Release runs 8 to 10 each placed a new lane, and a clean rebuild of commit `781c9d1` failed the top's sign-off
-(setup -592 ps at SS, hold -540 ps at FF, 339 ps of clock port skew, 4.52% static drop) after its fix round had
-stopped on a pin without access point and left 1,025 violations on the clock trunk's nets; release 1.0's sign-off
-holds for release run 10's databases only.
-
-Known weaknesses: twelve flip-flops of each lane hold carry-save bits that synthesis finds constant; the prefix
-adder and carry-save code is repeated in `neq_outlayer` and `neq_lms`; the top's automatic CONFIG is lost if a
-fabric reset meets a line reset (software must send it, as documented); one control mutant survives at the top and
-five in the lane, argued unreachable in `runs/mutants-1.rst`; an ECO that routed only its touched nets once left a
-clock trunk net half joined in the extraction (hold -29.6 ps at FF, `runs/neq_top-route-5.rst`, pass 6a); the
-top's rounds route only their changed nets again with the trunk held, and their extractions read FF hold
-+6.8 to +10.1 ps in passes 12f and 12g; setup repair on the routed top
-stops on a segmentation fault unless an estimate lies beneath the extraction, and repair's estimates of the nets
-it changes then miss the routed result by 40 to 80 ps; `optimize_mirroring` gave 15,377 to 15,381
-mirrored cells on the same input in release runs 5 to 10, and is replaced by the flow's own pass
-(`runs/repeat-1.rst`); a lane's ECO that rerouted only its touched nets stopped on pins of kept nets without
-access point, so the lane's ECO rounds route all nets again, 16 to 20 minutes a round in release run 11.
+Known weaknesses: the lane's slack at sign-off is thin (setup +2.6 ps at SS, hold +0.6 ps at FF, the hold into an
+SRAM input and therefore an estimate); the top's stage margins read -16 to -19 ps against the final slack (within
+the 50 ps limit); the held-route session of the top's rounds holds the trunk's paths but not the router's patches
+(rectangles) on them, which only the repair in place sees; twelve flip-flops of each lane hold carry-save bits that
+synthesis finds constant; the prefix adder and carry-save code is repeated in `neq_outlayer` and `neq_lms`; the
+top's automatic CONFIG is lost if a fabric reset meets a line reset (software must send it, as documented); one
+control mutant survives at the top and five in the lane, argued unreachable in `runs/mutants-1.rst`; setup repair
+on the routed top stops on a segmentation fault unless an estimate lies beneath the extraction, and repair's
+estimates of the nets it changes then miss the routed result by 40 to 80 ps; the lane's ECO rounds route all nets
+again, 16 to 20 minutes a round.
 
 ### RTL freeze
 
@@ -203,7 +202,7 @@ Icarus Verilog, Python 3 with numpy, the ASAP7 platform of OpenROAD-flow-scripts
     python3 model/train.py && python3 model/gen_rtl_coeffs.py   # retrain and regenerate the coefficients
 
 `make signoff` prints one line a stage and a check, writes them to `build/release/summary.txt` and ends non-zero
-if any failed; it took 2 hours 29 minutes on 8 threads in release run 10. Single stages are `make LEVEL-STAGE` (for example
+if any failed; it took 3 hours 11 minutes on 8 threads in release run 12, which ran alone. Single stages are `make LEVEL-STAGE` (for example
 `make neq_top-route`), and `signoff run signoff/neq_lane.toml` or `signoff/neq_top.toml` signs off one level.
 
 Build results go to `build/`. Documents: doc/interface.rst (ports and registers), doc/plan.rst (the implementation
