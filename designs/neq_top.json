@@ -65,7 +65,10 @@
       "+test=ahb",
       "+test=reset_command",
       "+test=changeover",
-      "+test=valid"
+      "+test=valid",
+      "+test=power_on,line_alone,fabric_alone",
+      "+test=line_first_line_last,line_first_fabric_last,fabric_first_line_last,fabric_first_fabric_last",
+      "+test=fabric_in_config,line_in_config"
     ]
   },
   "spec": "doc/interface.rst",

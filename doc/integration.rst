@@ -356,9 +356,10 @@ After power-on the chip and software take these steps:
    cycles. This clears STATUS.EARLY, which no reset of one domain clears.
 2. Release both resets, in either order. Drive ``smp_data`` in every cycle from then on, also between bursts,
    because each word's soft symbols need two samples of the following word.
-3. Software polls STATUS until LINE_RST is 0. A CMD write before that ends with an ERROR response.
-4. Software writes SEED and GEAR and issues CONFIG (CMD opcode 6), then polls until BUSY is 0. After power-on
-   the block never sends CONFIG by itself.
+3. The block sends CONFIG by itself with the reset values of SEED and GEAR once both domains are out of reset.
+   Software polls STATUS until LINE_RST and BUSY are both 0. A CMD write before that ends with an ERROR response.
+4. For other values, software writes SEED and GEAR and issues CONFIG (CMD opcode 6), then polls until BUSY is 0.
+   SEED and GEAR written while LINE_RST is still 1 travel with the automatic CONFIG instead.
 5. The MAC sends ``map_sync``, which the block accepts from edge r+18 of the line reset and ignores before it. The
    MAC repeats the pulse at intervals of at most 64 words until ``map_ready`` is 1.
 6. ``map_ready`` rises once a CONFIG has arrived in the line domain and a ``map_sync`` has been accepted, and the
@@ -388,21 +389,24 @@ After a fabric reset
 --------------------
 
 A fabric reset returns the register file to its reset values, STATUS.EARLY excepted, and leaves the traffic, the
-line configuration, the queue and the valid and lock bits alone. SEED and GEAR then read their reset values while
-the line domain keeps the last CONFIG. A command that the line domain had already accepted is carried out and its
+queue, the valid and lock bits and ``map_ready`` alone. Once the line domain is ready again the block sends CONFIG by
+itself with the SEED and GEAR that the register file then shows, its reset values unless software has written them
+since, so the line configuration always matches what software reads back. Software that wants other values writes
+SEED and GEAR and issues CONFIG once LINE_RST and BUSY are 0. A command that the line domain had already accepted is carried out and its
 result is lost, and one not yet accepted is discarded without DROPPED. Transfers whose address phase falls in the
 reset end with ERROR and set EARLY, which software clears by writing 1 to it.
 
 When both resets meet
 ---------------------
 
-No CONFIG is sent by the block when the two resets overlap, or when a fabric reset comes before the automatic CONFIG
-of a line reset has been issued. Without a CONFIG from software, ``map_ready`` then stays 0. Software cannot tell
-from the fabric side alone whether a line reset met the fabric reset, so after every fabric reset it polls until
-LINE_RST is 0, writes SEED and GEAR again, and issues CONFIG. A CONFIG that repeats the line domain's values changes
-nothing in a running burst. Bit 20 of the line status word (READ_STATUS) shows whether the line domain has received
-a CONFIG since its last reset.
-
+Whatever the order and overlap of the two resets, and also when a reset of either domain meets the automatic CONFIG,
+the block sends CONFIG by itself once both domains are out of reset, with the SEED and GEAR that the register file
+shows when it is issued, and ``map_ready`` rises once it has arrived and a ``map_sync`` has been accepted. The
+interface specification gives each case (*When both resets meet*). Software after any reset polls until LINE_RST and
+BUSY are 0 before its first CMD write; a write that meets the automatic CONFIG ends with ERROR and is repeated. Bit
+20 of the line status word (READ_STATUS) shows whether the line domain has received a CONFIG since its last reset.
+Up to release 1.1 the block sent no CONFIG when the resets met or after power-on, and ``map_ready`` stayed 0 until
+software sent one.
 
 Scan
 ====

@@ -212,8 +212,8 @@ the head included. ``map_ready`` is a register. After edge e it is 1 when all of
 * fewer than 4 entries are queued after edge e, counting a transfer and a period start at that edge.
 
 So ``map_ready`` rises at the edge that accepts the first ``map_sync`` when CONFIG has already arrived, and
-otherwise when CONFIG arrives. After power-on and after a reset of both domains, CONFIG comes only from software
-(see *Configuration after a reset*). An entry transferred at the edge that accepts ``map_sync`` is queued after
+otherwise when CONFIG arrives. After any reset of either domain or of both, the fabric domain sends CONFIG by
+itself (see *Configuration after a reset*). An entry transferred at the edge that accepts ``map_sync`` is queued after
 the discard, and its start counts in the new word time.
 
 Head check
@@ -475,8 +475,8 @@ The GEAR reset values are the generated constants ``GEAR_EARLY_DEFAULT``, ``GEAR
      - LINE_RST
      - RO
      - The fabric domain does not see the line domain ready, or owes it the automatic CONFIG. It is 1 during a
-       line reset and its hold-off, while the line domain waits after a fabric reset, and after a line reset
-       alone until the automatic CONFIG is issued. Reset value 1.
+       line reset and its hold-off, while the line domain waits after a fabric reset, and after any reset of
+       either domain or of both until the automatic CONFIG is issued, when it falls as BUSY rises. Reset value 1.
 
 When a W1C write and the event that sets the bit fall in the same cycle, the bit stays 1.
 
@@ -610,8 +610,9 @@ address phase at edges a+2 to r+1 end with ERROR and set EARLY. From edge r+2 tr
 ends with ERROR until LINE_RST is 0. After any reset software polls LINE_RST before writing CMD.
 
 After a line reset the line domain signals that it is ready at edge r+26, eight cycles after its first normal edge,
-and LINE_RST falls within four fabric cycles after that. After a fabric reset the line domain signals ready eight
-line cycles after it sees the fabric reset end, and LINE_RST falls in the same way. At power-on both reset ports must be low together for at least 4 ``fab_clk``
+and LINE_RST falls within four fabric cycles after that, in the cycle in which the automatic CONFIG is issued and
+BUSY rises. After a fabric reset the line domain signals ready eight line cycles after it sees the fabric reset
+end, and LINE_RST falls in the same way. At power-on both reset ports must be low together for at least 4 ``fab_clk``
 cycles with both clocks running, so that EARLY is cleared.
 
 One domain alone
@@ -631,28 +632,96 @@ One domain alone
        use. A pending command is dropped, which clears BUSY and sets DROPPED. The fabric domain then sends CONFIG
        by itself, and ``map_ready`` stays 0 until it has arrived and a ``map_sync`` has been accepted.
    * - fabric alone
-     - The register file returns to its reset values, EARLY excepted. Traffic, the line configuration, the queue
-       and the valid and lock bits are not affected. A command that the line domain has already accepted is
-       carried out and its result is lost, and one not yet accepted is discarded. DROPPED is not set. SEED and GEAR
-       then read their reset values while the line domain keeps the last CONFIG, so software rewrites them before
-       the next CONFIG.
+     - The register file returns to its reset values, EARLY excepted. Traffic, the queue and the valid and lock
+       bits are not affected, and ``map_ready`` stays as it was. A command that the line domain has already
+       accepted is carried out and its result is lost, and one not yet accepted is discarded. DROPPED is not set.
+       Once the line domain is ready again, the fabric domain sends CONFIG by itself with the SEED and GEAR that
+       the register file then shows, its reset values unless software has written them since. The line
+       configuration takes them as from any CONFIG during a running burst.
    * - both
-     - Everything above, EARLY is cleared, and no CONFIG is sent automatically.
+     - Everything above, EARLY is cleared, and the fabric domain sends CONFIG by itself once both domains are
+       out of reset (see *When both resets meet*).
 
 A reset of one domain never looks like a command or a completion in the other.
 
 Configuration after a reset
 ---------------------------
 
-The fabric domain sends CONFIG by itself, with the current SEED and GEAR, when it has seen the line domain ready,
-then not ready, and then ready again, with no fabric reset in between. This is the case after a line reset alone.
-LINE_RST falls and BUSY rises in the same cycle, so no CMD write can slip in before it. If a line reset drops the
-automatic CONFIG, DROPPED is set and CONFIG is sent again when the line domain is ready.
+After any reset of either domain or of both, in any order and overlap, the fabric domain sends CONFIG by itself,
+so that the line domain is configured without a CMD write and ``map_ready`` can rise. The fabric reset, and the
+fabric domain seeing the line domain go from ready to not ready, each leave the fabric domain owing the line domain
+a CONFIG. It sends it when it owes it, sees the line domain ready (having seen it not ready since its own reset),
+and has no command pending. The CONFIG carries the SEED and GEAR that the register file shows in the cycle it is
+issued: their reset values after a fabric reset, unless software has written them since, and the values that
+software last wrote after a line reset alone.
 
-No CONFIG is sent automatically after power-on, after a reset of both domains, or when a fabric reset comes before
-the automatic CONFIG has been issued. Software must then send CONFIG itself, or ``map_ready`` stays 0. Bit 20 of
-the line status word shows whether the line domain has received a CONFIG since its last reset.
+The automatic CONFIG keeps these properties:
 
+* LINE_RST falls and BUSY rises in the same cycle, so no CMD write can slip in before it. LINE_RST stays 1 until
+  it is issued.
+* A CMD write while it is in flight ends with ERROR and has no effect. Software polls until BUSY is 0 and repeats
+  the write.
+* A line reset that drops it sets DROPPED, and it is sent again when the line domain is ready.
+* It completes like a CONFIG from software: BUSY clears within 32 ``fab_clk`` cycles of its issue without a reset,
+  and bit 20 of the line status word is 1 from its arrival until the next line reset.
+
+Writes to SEED and GEAR while LINE_RST is 1 are accepted, so software that writes them before the automatic CONFIG
+is issued has them carried by it. Software that writes them later issues CONFIG itself once LINE_RST and BUSY are
+0. A CONFIG that repeats the line domain's values changes nothing in a running burst.
+
+When both resets meet
+---------------------
+
+The table gives, for each order of resets, what the line domain holds once both domains are out of reset and the
+automatic CONFIG has arrived, and what software sees in STATUS. In every case ``map_ready`` rises at the edge that
+accepts a ``map_sync`` once the CONFIG has arrived, or when the CONFIG arrives if a ``map_sync`` has been accepted
+since the last line reset, the queue permitting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Resets
+     - Line domain
+     - Software
+   * - line alone
+     - SEED and GEAR as software last wrote them. Queue, valid and lock bits and line status cleared.
+     - LINE_RST 1 from the reset until the CONFIG is issued, then BUSY 1 until it completes. DROPPED set if a
+       command was pending.
+   * - fabric alone
+     - SEED and GEAR at the register file's reset values from the CONFIG on. Queue, valid and lock bits,
+       line status and ``map_ready`` kept.
+     - Register file at its reset values, EARLY excepted. LINE_RST 1 until the CONFIG is issued, then BUSY 1
+       until it completes. DROPPED 0.
+   * - both, line first, line last
+     - SEED and GEAR at the register file's values when the CONFIG is issued: the reset values, or what software
+       wrote after the fabric reset ended. Everything that a line reset clears is cleared.
+     - As for the fabric reset alone. Writes to SEED and GEAR after the fabric reset and before LINE_RST falls
+       travel with the CONFIG.
+   * - both, line first, fabric last
+     - As above.
+     - As for the fabric reset alone.
+   * - both, fabric first, line last
+     - As above.
+     - As for the fabric reset alone. LINE_RST stays 1 until the line domain is ready after the line reset.
+   * - both, fabric first, fabric last
+     - As above.
+     - As for the fabric reset alone.
+   * - fabric reset during the automatic CONFIG
+     - The CONFIG in flight may or may not be carried out. A second CONFIG follows with the register file's
+       values, its reset values unless written since, and is the last one.
+     - BUSY cleared by the reset and DROPPED 0. LINE_RST 1 until the second CONFIG is issued, then BUSY 1
+       until it completes.
+   * - line reset during the automatic CONFIG
+     - The CONFIG is dropped and sent again with the register file's values when the line domain is ready.
+     - DROPPED set and BUSY cleared when the fabric domain sees the line domain not ready. LINE_RST 1 until
+       the CONFIG is sent again, then BUSY 1 until it completes.
+   * - power-on
+     - As for both resets: the reset values of SEED and GEAR.
+     - As for the fabric reset alone, with EARLY cleared. Software need not send CONFIG.
+
+Power-on is a reset of both domains (see *Timing*), so it needs no CONFIG from software. The EARLY bit still needs
+the two resets low together, and only a reset of both clears it.
 
 Requests that meet
 ==================

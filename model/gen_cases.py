@@ -42,8 +42,19 @@ OP_ERROR_THEN_WRITE = 8
 OP_READ_EITHER = 9
 OP_SIZE = 10
 OP_WRITE_RETRY = 11
+OP_WAIT_HOLD = 12
+OP_WATCH = 13
+
+# watch flags
+WATCH_RISE = 1 << 12
+WATCH_LINE_READY = 1 << 13
+WATCH_FABRIC_READY = 1 << 14
+WATCH_KEEP_ISSUE = 1 << 15
+WATCH_BUSY_LIMIT = 1 << 16
+NO_PHASE = 0xF
 
 POLL_LIMIT = 400
+WATCH_LIMIT = 400
 ANY_RESPONSE = 2
 COMMAND_WINDOW = 110
 GAIN_BY_ONU = (-14.0, -9.0, -4.0, 0.0)
@@ -61,6 +72,8 @@ class Case:
         self.held = []
         self.fab_seed = 0x7FFFFFFF
         self.fab_gear = coefficients.gear_register()
+        self.auto = None
+        self.mark = 0
         self.sync = None
         self.drops = 0
         self.fixed_samples = {}
@@ -101,17 +114,45 @@ class Case:
         self.at(index).map_sync = 1
         self.sync = index
 
-    def line_reset(self, index, length):
+    def line_reset(self, index, length, early=False):
         for r in range(index, index + length):
             self.at(r).reset_n = 0
         hold = index + length
         record = self.at(hold)
         record.hold = 1
+        record.early = int(early)
         record.map_sync = 1
         self.sync = hold
-        self.commands.append(nm.Command(nm.OP_CONFIG, hold, hold, seed=self.fab_seed,
-                                        gear=self.fab_gear, auto=True))
+        self.mark = hold
+        if self.auto is None:
+            self.owe_config(hold, hold)
+        else:
+            self.auto.first = hold
+            self.auto.last = hold
         return hold
+
+    def line_pulse(self, index, length, gap):
+        """Line reset followed by gap records in which the next line reset starts."""
+        for r in range(index, index + length):
+            self.at(r).reset_n = 0
+        for r in range(index + length, index + length + gap):
+            self.at(r).gap = 1
+        return index + length
+
+    # automatic config
+
+    def owe_config(self, first, last):
+        # the command takes the register file's values until it is issued
+        self.auto = nm.Command(nm.OP_CONFIG, first, last, seed=self.fab_seed, gear=self.fab_gear,
+                               auto=True)
+        self.commands.append(self.auto)
+
+    def issued(self, deadline=False):
+        if self.auto is None:
+            return
+        if deadline and self.auto.last > self.auto.first:
+            self.op(OP_DEADLINE, arg=self.auto.last)
+        self.auto = None
 
     # fabric operations
 
@@ -122,6 +163,10 @@ class Case:
 
     def wait_line(self, index):
         self.op(OP_WAIT_LINE, arg=index)
+        self.mark = index
+
+    def wait_hold(self, cycles):
+        self.op(OP_WAIT_HOLD, arg=cycles)
 
     def write(self, addr, data, error=0):
         self.op(OP_WRITE, addr, data, expect=error)
@@ -130,6 +175,9 @@ class Case:
                 self.fab_seed = data & 0x7FFFFFFF
             elif addr == ADDR_GEAR:
                 self.fab_gear = data & 0x0FFF0FFF
+            if self.auto is not None:
+                self.auto.seed = self.fab_seed
+                self.auto.gear = self.fab_gear
 
     def read(self, addr, expect, mask=0xFFFFFFFF, error=0):
         self.op(OP_READ, addr, expect=expect, mask=mask, arg=error)
@@ -137,14 +185,35 @@ class Case:
     def poll(self, addr, expect, mask, limit=POLL_LIMIT):
         self.op(OP_POLL, addr, expect=expect, mask=mask, arg=limit)
 
-    def fab_reset(self, level):
+    def fab_reset(self, level, first=None, window=COMMAND_WINDOW):
         self.op(OP_FAB_RESET, wdata=level)
         if level == 0:
             self.fab_seed = 0x7FFFFFFF
             self.fab_gear = self.coefficients.gear_register()
+            if self.auto is not None:
+                self.auto.seed = self.fab_seed
+                self.auto.gear = self.fab_gear
+        elif self.auto is None:
+            # with the line domain running, the config lands at a record inside the window
+            first = self.mark if first is None else first
+            self.owe_config(first, first + window)
 
     def settle(self):
         self.poll(ADDR_STATUS, 0, STATUS_BUSY | STATUS_LINE_RST)
+        self.issued(deadline=True)
+
+    def watch(self, phases, mask=0xF, issue=NO_PHASE, done=NO_PHASE, flags=0, limit=WATCH_LIMIT, close=True,
+              optional=()):
+        """STATUS read in every fabric cycle until it has passed through the phases in order."""
+        values = 0
+        for n, phase in enumerate(phases):
+            values |= phase << (4 * n)
+        control = len(phases) | issue << 4 | done << 8 | flags
+        for n in optional:
+            control |= 1 << (24 + n)
+        self.op(OP_WATCH, ADDR_STATUS, values, expect=control, mask=mask, arg=limit)
+        if issue != NO_PHASE and close:
+            self.issued(deadline=done != NO_PHASE)
 
     def recover(self, hold):
         # map_ready only rises once the automatic config has reached the line domain
@@ -154,6 +223,7 @@ class Case:
     def command(self, index, opcode, window=COMMAND_WINDOW, lane=0, macro=0, onu=0, row=0,
                 slice_=0, wdata=0, check=True, maybe=False, wait=True):
         self.wait_line(index)
+        self.issued()
         if opcode == nm.OP_WRITE_ROW:
             for n in range(4):
                 self.write(ADDR_WDATA + 4 * n, wdata >> (32 * n))
@@ -173,20 +243,38 @@ class Case:
         return self.command(index, nm.OP_READ_ROW, window, lane=lane, macro=macro, onu=onu,
                             row=row, slice_=slice_)
 
-    def power_up(self, reset_records=24, fab_release=16):
+    def power_up(self, reset_records=24, fab_release=16, seed=None, gear=None, software=False):
         self.op(OP_FAB_RESET, wdata=0)
-        hold = self.line_reset(0, reset_records)
+        hold = self.line_reset(0, reset_records, early=seed is not None or gear is not None)
         self.wait_line(fab_release)
         self.op(OP_FAB_RESET, wdata=1)
-        self.op(OP_IDLE, arg=8)
-        self.configure()
+        if seed is None and gear is None:
+            self.op(OP_IDLE, arg=8)
+        else:
+            # first fabric cycle out of reset, long before the line domain is ready
+            self.op(OP_IDLE, arg=1)
+            if gear is not None:
+                self.write(ADDR_GEAR, gear)
+            if seed is not None:
+                self.write(ADDR_SEED, seed)
+            self.write(ADDR_CMD, nm.OP_CLEAR_STATUS, error=1)
+        if software:
+            self.read(ADDR_STATUS, STATUS_LINE_RST, 0xF)
+            self.configure()
+        elif seed is None and gear is None:
+            self.settle()
+        else:
+            self.watch([STATUS_LINE_RST, STATUS_BUSY, 0], issue=1, done=2,
+                       flags=WATCH_RISE | WATCH_LINE_READY | WATCH_BUSY_LIMIT)
         self.read(ADDR_STATUS, 0, 0xF)
         return hold
 
     def configure(self):
-        # CONFIG is only promised as automatic after a line reset alone, so it is also sent after
-        # both resets; a write that meets the automatic one is answered with ERROR and repeated
+        # the automatic config follows every reset and carries what was written before it was
+        # issued; this repeats it from software, and a CMD write that meets it in flight is
+        # answered with ERROR and repeated
         self.poll(ADDR_STATUS, 0, STATUS_LINE_RST)
+        self.issued()
         self.op(OP_WRITE_RETRY, ADDR_CMD, nm.OP_CONFIG, arg=POLL_LIMIT)
         self.settle()
 
@@ -297,7 +385,7 @@ class Case:
             word |= record.map_onu << 288 | record.map_start << 294 | record.map_preamble << 310
             word |= record.map_valid << 322 | record.map_sync << 323 | record.reset_n << 324
             word |= record.hold << 325 | record.marker << 326
-            word |= int(index == len(self.records) - 1) << 327
+            word |= int(index == len(self.records) - 1) << 327 | record.early << 328
             stim_lines.append("%084x" % word)
 
             care_lanes = model.care_lanes[index] if model.expect_valid[index] else np.zeros(8, bool)
@@ -618,7 +706,7 @@ def run_ahb(coefficients):
     case.wait_line(c + 12)
     case.fab_reset(1)
     case.op(OP_IDLE, arg=8)
-    case.configure()
+    case.settle()
     case.read(ADDR_STATUS, 0, 0xF)
     case.entry(hold + 20, 9, hold + 40, 32)
     case.entry(hold + 30, 0, hold + 140, 0)
@@ -808,7 +896,241 @@ def run_valid(coefficients):
     return case
 
 
-RUNS = [run_workload, run_map, run_sync, run_ahb, run_reset_command, run_changeover, run_valid]
+# reset orders in mid-traffic
+
+SEED_BEFORE = 0x0123_4567
+# the early gear and a late start past every config window of a fabric reset alone keep the
+# running burst's steps the same whichever config is in force
+GEAR_BEFORE = 0x008C_0973
+LINE_RST_EARLY = STATUS_LINE_RST | STATUS_EARLY
+BUSY_EARLY = STATUS_BUSY | STATUS_EARLY
+CONFIG_FLIGHT = WATCH_RISE | WATCH_BUSY_LIMIT
+
+
+def reset_case(name, coefficients, seed, software=True):
+    case = Case(name, coefficients, seed)
+    hold = case.power_up(seed=SEED_BEFORE, gear=GEAR_BEFORE, software=software)
+    return case, hold + 30
+
+
+def traffic_before(case, c):
+    """Burst of onu 11 from c + 20, with a burst and an idle marker queued behind it."""
+    case.entry(c, 11, c + 20, 48)
+    case.entry(c + 30, 12, c + 330, 40)
+    case.entry(c + 32, 0, c + 560, 0)
+    return c + 20
+
+
+def traffic_after(case, c):
+    """Bursts whose training and late words show the seed and gears of the line config."""
+    case.command(c, nm.OP_READ_STATUS, onu=13)
+    case.entry(c + 10, 13, c + 130, 48)
+    case.entry(c + 20, 14, c + 420, 32)
+    case.entry(c + 140, 0, c + 560, 0)
+    case.command(c + 580, nm.OP_READ_STATUS, onu=13)
+    case.idle(c + 700 - case.now)
+    return case
+
+
+def line_seen(case, index):
+    # STATUS read in every cycle while the line reset reaches the fabric domain
+    case.wait_line(index - 6)
+    case.watch([0, STATUS_LINE_RST], limit=200)
+
+
+def fabric_pulse(case, low=3):
+    """Fabric reset with a read whose address phase falls inside it."""
+    case.fab_reset(0)
+    case.op(OP_IDLE, arg=2)
+    case.read(ADDR_ID, 0, 0, error=1)
+    case.op(OP_IDLE, arg=low)
+
+
+def after_early(case):
+    case.write(ADDR_STATUS, STATUS_EARLY | STATUS_DROPPED)
+    case.read(ADDR_STATUS, 0, 0xF)
+
+
+def run_power_on(coefficients):
+    """both resets from the start, gear written before the automatic config"""
+    case = Case("power_on", coefficients, 811)
+    hold = case.power_up(gear=0x0030_0565)
+    return traffic_after(case, hold + 30)
+
+
+def run_line_alone(coefficients):
+    """line reset alone in mid-burst, seed written while LINE_RST is 1"""
+    case, c = reset_case("line_alone", coefficients, 812, software=False)
+    first = traffic_before(case, c)
+    reset = first + 120
+    line_seen(case, reset)
+    hold = case.line_reset(reset, 20, early=True)
+    case.write(ADDR_SEED, 0x0BAD_CAFE)
+    case.write(ADDR_CMD, nm.OP_SET_VALID | 12 << 8, error=1)
+    case.wait_hold(18)
+    case.watch([STATUS_LINE_RST, STATUS_BUSY, 0], issue=1, done=2, flags=CONFIG_FLIGHT | WATCH_LINE_READY)
+    case.read(ADDR_STATUS, 0, 0xF)
+    return traffic_after(case, hold + 30)
+
+
+def run_fabric_alone(coefficients):
+    """fabric reset alone at the start of a burst, seed written in its first cycle"""
+    case, c = reset_case("fabric_alone", coefficients, 813)
+    first = traffic_before(case, c)
+    reset = first + 4
+    case.wait_line(reset)
+    fabric_pulse(case)
+    case.fab_reset(1)
+    case.entry(reset + 12, 13, first + 600, 32)
+    case.entry(reset + 26, 0, first + 800, 0)
+    case.op(OP_IDLE, arg=1)
+    case.write(ADDR_SEED, 0x3C3C_5A5A)
+    case.watch([LINE_RST_EARLY, BUSY_EARLY, STATUS_EARLY], issue=1, done=2,
+               flags=WATCH_BUSY_LIMIT | WATCH_FABRIC_READY)
+    after_early(case)
+    case.command(first + 200, nm.OP_READ_STATUS, onu=11)
+    case.idle(first + 900 - case.now)
+    return case
+
+
+def run_line_first_line_last(coefficients):
+    """fabric reset inside a line reset, which clears EARLY, seed and gear written in its first cycle"""
+    case, c = reset_case("line_first_line_last", coefficients, 814)
+    first = traffic_before(case, c)
+    reset = first + 120
+    line_seen(case, reset)
+    hold = case.line_reset(reset, 60, early=True)
+    fabric_pulse(case)
+    case.fab_reset(1)
+    case.op(OP_IDLE, arg=1)
+    case.write(ADDR_SEED, 0x0246_8ACE)
+    case.write(ADDR_GEAR, 0x0040_0745)
+    case.watch([STATUS_LINE_RST, STATUS_BUSY, 0], issue=1, done=2, flags=CONFIG_FLIGHT | WATCH_LINE_READY)
+    after_early(case)
+    return traffic_after(case, hold + 30)
+
+
+def run_line_first_fabric_last(coefficients):
+    """fabric reset from inside a line reset until the line domain has been ready for a while"""
+    case, c = reset_case("line_first_fabric_last", coefficients, 815)
+    first = traffic_before(case, c)
+    reset = first + 120
+    line_seen(case, reset)
+    hold = case.line_reset(reset, 20, early=True)
+    fabric_pulse(case, low=40)
+
+    # EARLY set by the first read was cleared while both domains were in reset; this one stays
+    case.read(ADDR_ID, 0, 0, error=1)
+    case.op(OP_IDLE, arg=3)
+    case.fab_reset(1)
+    case.op(OP_IDLE, arg=1)
+    case.write(ADDR_GEAR, 0x0030_0575)
+    case.watch([LINE_RST_EARLY, BUSY_EARLY, STATUS_EARLY], issue=1, done=2,
+               flags=CONFIG_FLIGHT | WATCH_FABRIC_READY)
+    after_early(case)
+    return traffic_after(case, hold + 30)
+
+
+def run_fabric_first_line_last(coefficients):
+    """line reset inside a fabric reset and past it, seed and gear written in its first cycle"""
+    case, c = reset_case("fabric_first_line_last", coefficients, 816)
+    first = traffic_before(case, c)
+    reset = first + 120
+    case.wait_line(reset)
+    case.fab_reset(0)
+    hold = case.line_reset(reset + 8, 48, early=True)
+    case.op(OP_IDLE, arg=2)
+    case.read(ADDR_ID, 0, 0, error=1)
+    case.wait_line(reset + 40)
+    case.fab_reset(1)
+    case.op(OP_IDLE, arg=1)
+    case.write(ADDR_SEED, 0x55AA_33CC)
+    case.write(ADDR_GEAR, 0x0028_0654)
+    case.watch([STATUS_LINE_RST, STATUS_BUSY, 0], issue=1, done=2, flags=CONFIG_FLIGHT | WATCH_LINE_READY)
+    after_early(case)
+    return traffic_after(case, hold + 30)
+
+
+def run_fabric_first_fabric_last(coefficients):
+    """line reset inside a fabric reset, nothing written, so the reset values travel"""
+    case, c = reset_case("fabric_first_fabric_last", coefficients, 817)
+    first = traffic_before(case, c)
+    reset = first + 120
+    case.wait_line(reset)
+    case.fab_reset(0)
+    hold = case.line_reset(reset + 8, 16, early=True)
+    case.op(OP_IDLE, arg=2)
+    case.read(ADDR_ID, 0, 0, error=1)
+    case.op(OP_IDLE, arg=40)
+    case.read(ADDR_ID, 0, 0, error=1)
+    case.op(OP_IDLE, arg=3)
+    case.fab_reset(1)
+    case.op(OP_IDLE, arg=1)
+    case.read(ADDR_STATUS, LINE_RST_EARLY, 0xF)
+    case.watch([LINE_RST_EARLY, BUSY_EARLY, STATUS_EARLY], issue=1, done=2,
+               flags=CONFIG_FLIGHT | WATCH_FABRIC_READY)
+    after_early(case)
+    return traffic_after(case, hold + 30)
+
+
+def run_fabric_in_config(coefficients):
+    """fabric reset in the cycle after the automatic config of a line reset is issued"""
+    case, c = reset_case("fabric_in_config", coefficients, 818)
+    first = traffic_before(case, c)
+    reset = first + 120
+    line_seen(case, reset)
+    hold = case.line_reset(reset, 20, early=True)
+    case.watch([STATUS_LINE_RST, STATUS_BUSY], issue=1, flags=WATCH_LINE_READY)
+
+    # either config may raise map_ready, so no burst starts before the second one's window ends
+    fabric_pulse(case)
+    case.fab_reset(1, first=hold)
+    case.op(OP_IDLE, arg=1)
+    case.write(ADDR_SEED, 0x1F2E_3D4C)
+    case.watch([LINE_RST_EARLY, BUSY_EARLY, STATUS_EARLY], issue=1, done=2,
+               flags=CONFIG_FLIGHT | WATCH_KEEP_ISSUE | WATCH_FABRIC_READY)
+    after_early(case)
+    return traffic_after(case, hold + 30)
+
+
+def run_line_in_config(coefficients):
+    """line reset while the automatic config after both resets is in flight"""
+    case, c = reset_case("line_in_config", coefficients, 819)
+    first = traffic_before(case, c)
+    reset = first + 120
+    line_seen(case, reset)
+
+    # The second line reset starts at edge r+31 and holds the line registers from r+34, after the
+    # fabric domain has issued the config on the ready of r+26 and before the config has crossed.
+    # Starts from r+28 to r+34 hit that window here; a miss shows as map_ready rising in the gap.
+    released = case.line_pulse(reset, 48, 31)
+    offer = case.at(released + 18)
+    offer.map_valid = 1
+    offer.map_sync = 1
+    offer.map_onu = 12
+    offer.map_start = 100
+    offer.map_preamble = 40
+    hold = case.line_reset(released + 31, 8, early=True)
+    fabric_pulse(case)
+    case.fab_reset(1)
+    case.op(OP_IDLE, arg=1)
+    case.write(ADDR_GEAR, 0x0038_0655)
+    # LINE_RST may rise a cycle before BUSY clears and DROPPED is set
+    dropped = STATUS_DROPPED
+    case.watch([STATUS_LINE_RST, STATUS_BUSY, STATUS_BUSY | STATUS_LINE_RST, dropped | STATUS_LINE_RST], issue=1,
+               flags=WATCH_LINE_READY, close=False, optional=[2])
+    case.write(ADDR_SEED, 0x6B5A_4938)
+    case.watch([dropped | STATUS_LINE_RST, dropped | STATUS_BUSY, dropped], issue=1, done=2,
+               flags=CONFIG_FLIGHT | WATCH_LINE_READY)
+    after_early(case)
+    return traffic_after(case, hold + 30)
+
+
+RESET_RUNS = [run_power_on, run_line_alone, run_fabric_alone, run_line_first_line_last,
+              run_line_first_fabric_last, run_fabric_first_line_last, run_fabric_first_fabric_last,
+              run_fabric_in_config, run_line_in_config]
+
+RUNS = [run_workload, run_map, run_sync, run_ahb, run_reset_command, run_changeover, run_valid] + RESET_RUNS
 
 
 def main():

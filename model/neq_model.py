@@ -211,6 +211,8 @@ class Record:
         self.samples = samples
         self.reset_n = 1
         self.hold = 0
+        self.gap = 0
+        self.early = 0
         self.map_valid = 0
         self.map_sync = 0
         self.map_onu = 0
@@ -343,8 +345,10 @@ class Model:
                 self._data_path(cycle, x_all, flags, weights, known, updates, events)
                 continue
 
-            if in_reset and not record.hold and cycle > 0 and records[cycle - 1].reset_n == 0:
+            if in_reset and not record.hold and not record.gap and cycle > 0 and records[cycle - 1].reset_n == 0:
                 raise ValueError("record %d after a line reset must hold for map_ready" % cycle)
+            if record.gap and not in_reset:
+                raise ValueError("gap record %d outside a line reset" % cycle)
             if record.hold:
                 # reset released; the bench holds this record until map_ready, then sends map_sync
                 in_reset = False
@@ -384,7 +388,8 @@ class Model:
                 deferred = []
 
             if in_reset:
-                if record.map_sync or record.map_valid:
+                # between two line resets the map port is offered traffic that the next reset clears
+                if (record.map_sync or record.map_valid) and not record.gap:
                     raise ValueError("map traffic at %d while the line domain is in reset" % cycle)
                 flags[cycle] = None
                 self._data_path(cycle, x_all, flags, weights, known, updates, events)

@@ -114,7 +114,8 @@ module neq_cdc (
   wire [63:0] config_word = {4'd0, fab_late_start, 4'd0, fab_gear_dd, fab_gear_late, fab_gear_early, 1'b0, fab_seed};
 
   // the ready level seen just after a fabric reset may predate that reset, so the line side is
-  // trusted only once it has shown not ready since then
+  // trusted only once it has shown not ready since then; the fabric reset leaves a CONFIG owed,
+  // so that every order of resets ends with the line domain configured from the register file
   always @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       request_toggle <= 1'b0;
@@ -122,7 +123,7 @@ module neq_cdc (
       dropped <= 1'b0;
       line_known <= 1'b0;
       line_was_up <= 1'b0;
-      resend <= 1'b0;
+      resend <= 1'b1;
       rdata <= 32'd0;
     end else begin
       if (!line_ready_seen) begin

@@ -10,6 +10,9 @@ module neq_tb;
   localparam integer HOLD_LIMIT = 4000;
   localparam longint EDGE_LIMIT = 40000;
   localparam integer FAIL_LIMIT = 40;
+  localparam real FAB_PERIOD = 2.5;
+  localparam integer READY_EDGE = 26;
+  localparam integer FIRST_RISE = 28;
 
   localparam [7:0] OP_END = 0;
   localparam [7:0] OP_WAIT_LINE = 1;
@@ -23,6 +26,8 @@ module neq_tb;
   localparam [7:0] OP_READ_EITHER = 9;
   localparam [7:0] OP_SIZE = 10;
   localparam [7:0] OP_WRITE_RETRY = 11;
+  localparam [7:0] OP_WAIT_HOLD = 12;
+  localparam [7:0] OP_WATCH = 13;
 
   // ports
   logic line_clk = 1'b0;
@@ -96,10 +101,14 @@ module neq_tb;
   logic [OP_BITS-1:0] ops [0:MAX_OPS-1];
 
   string test_name = "";
+  string case_names [$];
   real line_period = 0.9645;
   bit started = 1'b0;
   bit figures = 1'b0;
   integer failures = 0;
+  integer case_failures = 0;
+  bit case_abort = 1'b0;
+  integer failed_cases = 0;
 
   // line side state
   integer rec = 0;
@@ -112,6 +121,17 @@ module neq_tb;
   integer reset_records = 0;
   integer hold_reset_records = 0;
   integer compared_symbols = 0;
+  longint case_edges = 0;
+
+  // reset and handshake times
+  real line_edge_time = 0.0;
+  real fab_edge_time = 0.0;
+  real line_release_time = -1.0;
+  real fab_release_time = -1.0;
+  real rise_time = -1.0;
+  real issue_time = -1.0;
+  logic line_reset_seen = 1'b0;
+  logic fab_reset_seen = 1'b0;
 
   // figures
   longint marker_edge = -1;
@@ -131,14 +151,21 @@ module neq_tb;
 
   task automatic fail(input string reason);
     failures++;
-    if (failures <= FAIL_LIMIT) begin
-      $display("BENCH FAIL %s (record %0d, line edge %0d, operation %0d, %0t)", reason, rec, edge_count,
-               op_index, $realtime);
+    case_failures++;
+    if (case_failures <= FAIL_LIMIT) begin
+      $display("BENCH FAIL %s: %s (record %0d, line edge %0d, operation %0d, %0t)", test_name, reason, rec,
+               edge_count, op_index, $realtime);
     end
-    if (failures == FAIL_LIMIT) begin
-      $display("BENCH FAIL too many mismatches");
-      $finish;
+    if (case_failures == FAIL_LIMIT) begin
+      $display("BENCH FAIL %s: too many mismatches, case stopped", test_name);
+      stop_case();
     end
+  endtask
+
+  // the next case of the run starts from both resets, so a failed case need not end the run
+  task automatic stop_case();
+    case_abort = 1'b1;
+    line_done = 1'b1;
   endtask
 
   // clocks
@@ -203,6 +230,13 @@ module neq_tb;
     load_case("valid");
   endtask
 
+  // one reset order each, in mid-traffic: STATUS read in every fabric cycle through the automatic
+  // config, a register access and a map offer in the first cycle out of reset, the cycle at which
+  // map_ready rises, and the seed and gear that later bursts train with
+  task automatic run_reset(input string name);
+    load_case(name);
+  endtask
+
   task automatic load_case(input string name);
     string base;
     integer handle;
@@ -225,32 +259,72 @@ module neq_tb;
     $readmemh({base, ".ops.hex"}, ops);
   endtask
 
+  // +test takes one case or several with commas between them, run one after the other
   initial begin : control
+    string list;
+    integer first;
     if ($value$plusargs("period_ns=%f", line_period)) begin
       $display("line clock period %0.4f ns", line_period);
     end
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
     end
-    case (test_name)
-      "workload": run_workload();
-      "map": run_map();
-      "sync": run_sync();
-      "ahb": run_ahb();
-      "reset_command": run_reset_command();
-      "changeover": run_changeover();
-      "valid": run_valid();
-      default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
-        $finish;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        case_names.push_back(list.substr(first, i - 1));
+        first = i + 1;
       end
-    endcase
+    end
+    foreach (case_names[n]) begin
+      test_name = case_names[n];
+      case (test_name)
+        "workload": run_workload();
+        "map": run_map();
+        "sync": run_sync();
+        "ahb": run_ahb();
+        "reset_command": run_reset_command();
+        "changeover": run_changeover();
+        "valid": run_valid();
+        "power_on", "line_alone", "fabric_alone", "line_first_line_last", "line_first_fabric_last",
+        "fabric_first_line_last", "fabric_first_fabric_last", "fabric_in_config", "line_in_config":
+          run_reset(test_name);
+        default: begin
+          $display("BENCH FAIL unknown test %s", test_name);
+          $finish;
+        end
+      endcase
+      run_case();
+    end
+    finish_run();
+  end
+
+  task automatic run_case();
+    case_failures = 0;
+    case_abort = 1'b0;
+    rec = 0;
+    line_done = 1'b0;
+    advance = 1'b0;
+    in_hold = 1'b0;
+    hold_cycles = 0;
+    hold_syncs = 0;
+    reset_records = 0;
+    op_index = 0;
+    fab_done = 1'b0;
+    case_edges = 0;
+    rise_time = -1.0;
+    issue_time = -1.0;
     @(posedge line_clk);
     started = 1'b1;
     wait (line_done && fab_done);
+    started = 1'b0;
     repeat (4) @(posedge line_clk);
-    finish_run();
-  end
+    if (case_failures == 0) begin
+      $display("case %s passed", test_name);
+    end else begin
+      failed_cases++;
+    end
+  endtask
 
   task automatic finish_run();
     real rate;
@@ -271,7 +345,7 @@ module neq_tb;
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d mismatches", failures);
+      $display("BENCH FAIL %0d mismatches in %0d of %0d cases", failures, failed_cases, case_names.size());
     end
     $finish;
   endtask
@@ -279,10 +353,28 @@ module neq_tb;
   // watchdog
   always @(posedge line_clk) begin
     edge_count <= edge_count + 1;
-    if (edge_count > EDGE_LIMIT) begin
-      $display("BENCH FAIL watchdog at line edge %0d", edge_count);
+    case_edges <= case_edges + 1;
+    if (case_edges > EDGE_LIMIT) begin
+      $display("BENCH FAIL %s: watchdog at line edge %0d", test_name, edge_count);
       $finish;
     end
+  end
+
+  // edge times, and the edge at which each reset port is first sampled high
+  always @(posedge line_clk) begin
+    if (line_rst_n === 1'b1 && line_reset_seen === 1'b0) begin
+      line_release_time = $realtime;
+    end
+    line_reset_seen = line_rst_n;
+    line_edge_time = $realtime;
+  end
+
+  always @(posedge fab_clk) begin
+    if (fab_rst_n === 1'b1 && fab_reset_seen === 1'b0) begin
+      fab_release_time = $realtime;
+    end
+    fab_reset_seen = fab_rst_n;
+    fab_edge_time = $realtime;
   end
 
   // line side: compare what the next edge samples, then drive its record
@@ -367,14 +459,19 @@ module neq_tb;
 
   // After a line reset the MAC repeats map_sync every 8 words until map_ready rises, then sends
   // one more, which the case takes as word time 0. The first word after the reset also carries
-  // a map entry and a map_sync that must both be ignored.
+  // a map entry and a map_sync that must both be ignored. With the early bit the entry and a
+  // map_sync are also offered at edge r+18, the first in which the line domain is out of reset,
+  // so map_ready rises as soon as the config arrives.
   task automatic drive_hold();
+    logic [STIM_BITS-1:0] s;
+    s = stim[rec];
     if (!in_hold) begin
       in_hold = 1'b1;
       hold_cycles = 0;
       hold_syncs = 0;
       hold_reset_records = reset_records;
       reset_records = 0;
+      rise_time = -1.0;
     end
     advance = 1'b0;
     map_valid = 1'b0;
@@ -385,13 +482,22 @@ module neq_tb;
       end
       map_valid = 1'b1;
       map_sync = 1'b1;
+    end else if (hold_cycles == 18 && s[328]) begin
+      if (map_ready !== 1'b0) begin
+        fail("map_ready high at edge r+18 of a line reset");
+      end
+      map_valid = 1'b1;
+      map_sync = 1'b1;
+      hold_syncs++;
     end else if (map_ready === 1'b1 && (hold_reset_records >= 4 || hold_cycles >= 4)) begin
-      if (hold_cycles < 16) begin
+      // the config is issued after the line domain is ready at r+26 and arrives an edge later
+      if (hold_cycles < FIRST_RISE) begin
         fail($sformatf("map_ready high %0d cycles after the line reset ended", hold_cycles));
       end
       if (hold_syncs == 0) begin
         fail("map_sync in the first cycle after a line reset was taken");
       end
+      rise_time = line_edge_time;
       map_sync = 1'b1;
       advance = 1'b1;
     end else if (hold_cycles % 8 == 0) begin
@@ -401,7 +507,7 @@ module neq_tb;
     hold_cycles++;
     if (hold_cycles > HOLD_LIMIT) begin
       fail("map_ready never rose after a line reset");
-      $finish;
+      stop_case();
     end
   endtask
 
@@ -435,11 +541,15 @@ module neq_tb;
   end
 
   initial begin : checker_enable
-    wait (started);
-    repeat (4) @(posedge fab_clk);
-    data_phase = 1'b0;
-    error_first = 1'b0;
-    checker_on = 1'b1;
+    forever begin
+      wait (started);
+      repeat (4) @(posedge fab_clk);
+      data_phase = 1'b0;
+      error_first = 1'b0;
+      checker_on = 1'b1;
+      wait (!started);
+      checker_on = 1'b0;
+    end
   end
 
   task automatic ahb_transfer(input logic [11:0] addr, input bit write, input logic [31:0] wdata,
@@ -503,6 +613,134 @@ module neq_tb;
     transfers += 2;
   endtask
 
+  // checked as the watch sees it, because a later line reset moves the release time
+  task automatic check_issue(input real issue_at, input logic [31:0] control);
+    real ready_time;
+    if (!control[15]) begin
+      issue_time = issue_at;
+    end
+    if (control[13]) begin
+      ready_time = line_release_time + READY_EDGE * line_period;
+      if (issue_at <= ready_time || issue_at > ready_time + 4 * FAB_PERIOD + 0.001) begin
+        fail($sformatf("automatic config issued at %0.3f ns, line domain ready at edge r+26 (%0.3f ns)", issue_at,
+                       ready_time));
+      end
+    end
+    if (control[14]) begin
+      ready_time = fab_release_time + FAB_PERIOD + 8 * line_period;
+      if (issue_at <= ready_time) begin
+        fail($sformatf("automatic config issued at %0.3f ns, less than eight line cycles after the fabric reset (%0.3f ns)",
+                       issue_at, ready_time));
+      end
+    end
+  endtask
+
+  // STATUS read in every cycle, pipelined, until it has passed through the given phases in order
+  // and no other values. A phase flagged in control bits 31:24 may be skipped. The times at which
+  // the watch sees the automatic config issued and completed bound the edge at which map_ready
+  // rises.
+  task automatic watch_status(input logic [31:0] phases, input logic [31:0] control, input logic [3:0] mask,
+                              input integer limit);
+    integer count;
+    integer phase;
+    integer cycles;
+    integer issue;
+    integer done;
+    real enter_time [0:7];
+    real issue_at;
+    logic [3:0] seen;
+    bit ok;
+    count = control[3:0];
+    issue = control[7:4];
+    done = control[11:8];
+    phase = -1;
+    cycles = 0;
+    ok = 1'b1;
+    @(negedge fab_clk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = 12'h004;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    @(negedge fab_clk);
+    forever begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail("STATUS read in a watch not answered with OKAY");
+        ok = 1'b0;
+        break;
+      end
+      seen = ahb_hrdata[3:0] & mask;
+      transfers++;
+      if (phase < 0) begin
+        if (seen !== phases[3:0]) begin
+          fail($sformatf("watch starts at STATUS %h, expected %h", seen, phases[3:0]));
+          ok = 1'b0;
+          break;
+        end
+        phase = 0;
+        enter_time[0] = fab_edge_time;
+      end else if (seen !== phases[4 * phase +: 4]) begin
+        if (phase + 1 < count && seen === phases[4 * (phase + 1) +: 4]) begin
+          phase++;
+          enter_time[phase] = fab_edge_time;
+          if (phase == issue) begin
+            check_issue(fab_edge_time, control);
+          end
+        end else if (phase + 2 < count && control[24 + phase + 1] && seen === phases[4 * (phase + 2) +: 4]) begin
+          phase += 2;
+          enter_time[phase - 1] = fab_edge_time;
+          enter_time[phase] = fab_edge_time;
+          if (phase - 1 == issue || phase == issue) begin
+            check_issue(fab_edge_time, control);
+          end
+        end else begin
+          fail($sformatf("STATUS %h after %h in watch phase %0d, expected %h next", seen, phases[4 * phase +: 4],
+                         phase, phases[4 * (phase + 1) +: 4]));
+          ok = 1'b0;
+          break;
+        end
+      end
+      if (phase == count - 1) begin
+        break;
+      end
+      cycles++;
+      if (cycles > limit || case_abort) begin
+        fail($sformatf("STATUS stays %h in watch phase %0d, expected %h next", seen, phase,
+                       phases[4 * (phase + 1) +: 4]));
+        ok = 1'b0;
+        break;
+      end
+      @(negedge fab_clk);
+    end
+
+    // no address phase at the next edge, which ends the last data phase
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    while (ahb_hreadyout !== 1'b1) begin
+      @(negedge fab_clk);
+    end
+    if (!ok) begin
+      return;
+    end
+
+    if (issue != 15) begin
+      issue_at = enter_time[issue];
+    end
+    if (done != 15) begin
+      if (control[16] && issue != 15 && enter_time[done] - issue_at > 32 * FAB_PERIOD + 0.001) begin
+        fail($sformatf("BUSY cleared %0.3f ns after the automatic config was issued", enter_time[done] - issue_at));
+      end
+      if (control[12]) begin
+        if (rise_time < 0.0) begin
+          fail("map_ready still 0 when the automatic config completed");
+        end else if (rise_time <= issue_time || rise_time >= enter_time[done]) begin
+          fail($sformatf("map_ready rose at %0.3f ns, outside the config's flight from %0.3f to %0.3f ns", rise_time,
+                         issue_time, enter_time[done]));
+        end
+      end
+    end
+  endtask
+
   // fabric side: register operations of the case, timed against the line records
   initial begin : fabric
     logic [OP_BITS-1:0] op;
@@ -515,8 +753,8 @@ module neq_tb;
     logic [31:0] rdata;
     bit error;
     bit matched;
-    wait (started);
     forever begin
+      wait (started && !fab_done);
       op = ops[op_index];
       kind = op[7:0];
       addr = op[19:8];
@@ -524,8 +762,9 @@ module neq_tb;
       expect_data = op[87:56];
       mask = op[119:88];
       arg = op[151:120];
-      if (kind == OP_END) begin
-        break;
+      if (kind == OP_END || case_abort) begin
+        fab_done = 1'b1;
+        continue;
       end
       case (kind)
         OP_WAIT_LINE: begin
@@ -573,7 +812,7 @@ module neq_tb;
         end
         OP_POLL: begin
           matched = 1'b0;
-          for (int n = 0; n < arg && !matched; n++) begin
+          for (int n = 0; n < arg && !matched && !case_abort; n++) begin
             ahb_transfer(addr, 1'b0, 32'h0, 3'd2, rdata, error);
             matched = !error && (rdata & mask) == expect_data;
           end
@@ -593,13 +832,24 @@ module neq_tb;
         OP_ERROR_THEN_WRITE: begin
           error_then_write(addr, arg[11:0], wdata);
         end
+        OP_WAIT_HOLD: begin
+          // the next transfer has its address phase at the first fabric edge after edge r+arg
+          while (!(in_hold && hold_cycles > 1) && !line_done) begin
+            @(negedge fab_clk);
+          end
+          while ($realtime + 1.5 * FAB_PERIOD <= line_release_time + arg * line_period && !line_done) begin
+            @(negedge fab_clk);
+          end
+        end
+        OP_WATCH: begin
+          watch_status(wdata, expect_data, mask[3:0], arg);
+        end
         default: begin
           fail($sformatf("unknown bench operation %0d", kind));
         end
       endcase
       op_index++;
     end
-    fab_done = 1'b1;
   end
 
 endmodule
