@@ -245,16 +245,18 @@ ci-lane-flow:
 	$(call ci_step,top synthesis,$(MAKE) neq_top-synth)
 	$(call ci_step,top early,signoff run signoff/neq_top.toml --early $(BUILD)/neq_top/synth.v -j 2 --out $(CI)/top-early)
 
-# stage results by content, and two builds compared stage by stage (OTHER: a build folder or a
-# file of recorded hashes)
+# stage results of the ECO build by content, the base's lane with them, and two builds compared
+# stage by stage (OTHER: a build folder or a file of recorded hashes)
 .PHONY: stage-hashes compare-builds
 stage-hashes:
-	$(PYTHON) scripts/stage_hashes.py $(BUILD) --out $(BUILD)/stage_hashes.txt
+	$(PYTHON) scripts/stage_hashes.py $(ECO) --eco $(ECO_NAME) --out $(BUILD)/stage_hashes.txt
 
 compare-builds:
 	$(if $(OTHER),,$(error OTHER must name the build folder or hash file to compare with))
-	$(PYTHON) scripts/stage_hashes.py $(BUILD) $(OTHER)
+	$(PYTHON) scripts/stage_hashes.py $(ECO) --eco $(ECO_NAME) $(if $(wildcard $(OTHER)/.),$(OTHER)/$(ECO_NAME),$(OTHER))
 
 # hand-off views of every level, and the clean rebuild with sign-off and every own check
 include flow/handoff.mk
+include flow/base.mk
+include flow/eco.mk
 include flow/signoff.mk

@@ -104,8 +104,8 @@ with a failing case was fixed in the plan and the specification.
      - After a line reset alone the line domain trained against the default seed and gears while the register
        file still held the programmed ones.
      - high
-     - The fabric side sends CONFIG by itself after a line reset alone, software sends it after power-on, and
-       ``map_ready`` stays low until a CONFIG has arrived since the line reset.
+     - The fabric side sends CONFIG by itself after a line reset alone, and ``map_ready`` stays low until a
+       CONFIG has arrived since the line reset. Up to release 1.1 software sent it after power-on (see HR-6).
      - ``+test=sync``
    * - R2-3
      - After ``map_sync`` a queued entry for an old start blocked the queue for 19.4 us, and the word that the
@@ -185,3 +185,21 @@ with a failing case was fixed in the plan and the specification.
        outline decides the row count.
      - the top's global-route overflow and congestion on the reshaped floorplan: release run 1, no overflow on
        any layer, M2 at 20.4% and M4 at 23.0% of the die's derated tracks (the lanes' area included)
+   * - HR-6
+     - A fabric reset that met a line reset, or came before the automatic CONFIG of a line reset, left the line
+       domain without a configuration. ``map_ready`` stayed 0 until software sent CONFIG, and software could not
+       tell from the fabric side that this had happened, so a port stopped taking bursts without an error.
+     - high
+     - The fabric reset leaves a CONFIG owed, so every order of resets, power-on included, ends with an automatic
+       CONFIG from the register file's SEED and GEAR. Made as a functional ECO on release 1.1's routed top.
+     - ``+test=power_on,line_alone,fabric_alone``, ``+test=line_first_line_last,line_first_fabric_last,``
+       ``fabric_first_line_last,fabric_first_fabric_last``, ``+test=fabric_in_config,line_in_config`` (each
+       failing on release 1.1's RTL); sign-off's frozen, equivalence and rtl checks on the ECO
+   * - HR-9
+     - The held-route session held the clock trunk's paths but not its patches, and the trunk check read only
+       the first part of each wire's raw stream, so an ECO that must keep every other wire could not promise it.
+     - low
+     - A held net keeps its patches as boxes of their own, decoded from the wire, and the check compares each
+       wire's whole raw stream. The ECO's route holds every net that it does not change.
+     - the ECO's route rounds (every held net compared after the route) and its report of nets routed and wire
+       changed by layer (``runs/eco-1.rst``)

@@ -613,7 +613,10 @@ the passes behind the steps below:
   gives a 0.12 um wire), and all of them once the trunk's wide pieces were added to it as patches; with those patches, its repair rerouted the
   trunk. Before pass 13a the held route left 106 violations, and the route in place relaid their nets beside the
   trunk (pass 12f: 6 sign-off violations; pass 12g, with those nets freed: 198 and 11 shorts).
-- The trunk check compares each trunk net's raw path, patches included, and its shapes.
+- The trunk check compares each trunk net's raw stream, patches included, and its shapes. Up to release 1.1 it
+  read only the first ``count`` entries of the stream, which on the top are fewer than its ``length`` (29 of 67
+  on ``_00000_`` of release run 13), so the vias and patches at the end of a wire went unchecked. It now reads
+  the whole stream.
 - The held route needs a session of its own: held as special nets in the round's database, read from ``.odb``,
   30 of the lane's nets stopped the router on DRT-0053.
 
@@ -628,6 +631,62 @@ with it ``make signoff``, on a broken result: a violation left in the router's r
 more without wires, a pin without access point, or SS setup or FF hold slack more than ``stage_slack_drop`` (50 ps)
 below the stage before it. A failed stage's database is kept as its output with ``.failed`` appended, so that make
 starts again from the stage before it.
+
+Functional ECO on a released top
+================================
+
+Release 1.2 changes the top's function on release 1.1's routed top instead of building it again. ``make eco1``
+builds it from committed files in the steps below, with the lane of release 1.1 unchanged, and ``make signoff``
+runs them with sign-off and the own checks. The record of the first run is ``runs/eco-1.rst``.
+
+Base
+  ``make base`` unpacks the sources of commit ``098344d`` from the repository's history into ``build/base/`` and
+  runs that commit's own make there at 8 threads, the thread count of its record. It then compares all 36 stage
+  results of both levels with ``runs/release-13.hashes`` and stops the build on any difference. The base's sources
+  are taken from the history and not kept in the tree, so a clone without history cannot build it.
+
+Patch
+  The changed RTL is synthesised with the base's own script and settings. ``scripts/eco_cones.py`` then simulates
+  the base's synthesis netlist and the new one from the same random values at registers, input ports and macro
+  outputs, matched by name (4,096 patterns a net), and lists each register input, output port and macro input
+  whose function differs. Equal values are not a proof; sign-off's equivalence check proves the final netlist
+  against the new synthesis. For each changed input it takes the new cone back to registers, ports, macro
+  outputs and nets whose function the layout already has under the base netlist's name and driver, so that only
+  the part of the cone that is new is copied. ``flow/eco_patch.tcl`` finds each object by name in the routed
+  top, adds the cells, reconnects the changed inputs and removes the gates that then drive nothing, back to
+  registers, ports and macros. A register that the change adds is refused, since the script joins no new flop to
+  a scan chain or a clock leaf.
+
+Placement
+  Each new cell goes to the centre of its pins, found by relaxation when new cells drive each other, and from
+  there to the nearest run of sites in a row that holds only fill and keeps 4 sites from every other cell. Only
+  the fill under it is removed, the rest of that gap is filled again with cells named after the ECO, and no
+  other cell moves. Packed against their neighbours, the first trial's 17 cells left the route 10 to 27 shorts
+  that no iteration removed, since the pins of a dense row have no free track above them once every other wire
+  is held.
+
+Route
+  ``flow/eco_route.tcl`` routes only the nets without wires, which are the nets that the patch changed, in a
+  session read from DEF with every other signal net held as a special net: path shapes, vias and the router's
+  patches, each patch as a box of its own (``wire_patches`` in ``flow/route_repair.tcl``). The held route runs
+  to the end and frees the nets left in violation. The routes are copied back, and the round fails on a held
+  wire whose raw stream or shapes changed, on a router violation or on a net without wires.
+
+Repair
+  ``flow/eco_repair.tcl`` keeps every cell of the base as it is and repairs hold and then setup, with margins
+  capped at the base's own worst slack, so that no path that the base passed is touched. New buffers go into
+  the fill as in the patch, and a second route round routes their nets.
+
+Finish
+  ``flow/eco_finish.tcl`` writes the final database, DEF, netlist and SPEF, and compares the result with the
+  base: cells added, removed, resized and moved, fill, nets new, removed and routed again, and wire by layer
+  (``final_eco1.rpt``), with a picture of the ECO's region. ``make eco1-gds-diff`` compares the final GDS with the
+  base's, layer by layer (``scripts/gds_diff.py``).
+
+Sign-off reads the resynthesised netlist as ``files.synth``, so its equivalence check proves the final netlist
+against the changed RTL's synthesis, and its rtl check reads the changed RTL. Its ``[frozen]`` section starts
+from the base's final top and keeps its ports, pins, pin order, outline, placement and clock tree. The gates that
+the patch removes are listed as exceptions.
 
 Repeatable builds
 =================

@@ -43,7 +43,13 @@ global_route -congestion_report_file $::env(HELD_CONGESTION)
 stage_time "global route"
 # The route stops after a few rounds (pass 13a: 1 violation left after the eighth, a short between
 # two signal nets), and the round's own route repairs what remains with the trunk as ordinary nets.
-set route_end_iteration $::env(HELD_END_ITERATION)
-route_freeing_pins $::env(HELD_DRC)
+# A functional ECO holds every other net and has no route in place after this one, so its route
+# runs to the end and frees the nets left in violation.
+if {$::env(HELD_END_ITERATION) ne ""} {
+    set route_end_iteration $::env(HELD_END_ITERATION)
+    route_freeing_pins $::env(HELD_DRC)
+} else {
+    route_until_clean $::env(HELD_DRC)
+}
 stage_time "detailed route"
 write_db $::env(HELD_OUTPUT)

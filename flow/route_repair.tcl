@@ -118,10 +118,45 @@ proc wire_print {nets} {
     return $print
 }
 
+# A wire's patches (the router's RECT entries), each as {layer x0 y0 x1 y1}. The decoder gives each
+# patch's layer and the point it is drawn from, but its offsets only in the raw stream, where the
+# k-th patch is the k-th RECT opcode (14) with its three operands after it.
+proc wire_patches {wire} {
+    set offsets {}
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) == 14} {
+            lappend offsets [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+                [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+        }
+    }
+    set patches {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set x ""
+    set y ""
+    while {[set opcode [$decoder next]] != 12} {
+        if {$opcode == 4 || $opcode == 5} {
+            lassign [$decoder getPoint] x y
+        } elseif {$opcode == 8} {
+            if {$x eq "" || [llength $offsets] == [llength $patches]} {
+                error "patch of [[$wire getNet] getName] without a point or offsets"
+            }
+            lassign [lindex $offsets [llength $patches]] dx0 dy0 dx1 dy1
+            lappend patches [list [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] \
+                [expr {$x + $dx1}] [expr {$y + $dy1}]]
+        }
+    }
+    if {[llength $patches] != [llength $offsets]} {
+        error "[[$wire getNet] getName]: [llength $offsets] patches in the raw wire, [llength $patches] decoded"
+    }
+    return $patches
+}
+
 # A held net becomes a special net whose shapes are special wires, so that the router routes
-# round them and never rips them up. Its patches are not held (wire_print); the route in place
-# that follows sees them. Only in a session read from DEF: made so in a database read
-# from .odb, 30 of the lane's nets stopped the router on DRT-0053.
+# round them and never rips them up. Its patches are held as boxes of their own. Only in a session
+# read from DEF: made so in a database read from .odb, 30 of the lane's nets stopped the router
+# on DRT-0053.
 # The router reads a special wire of shape type NONE as a path that runs on by half its width past
 # each end of its box, and stops on a box with both sides odd. Held so, the trunk's M6 ends reached
 # 80 nm past their true ends, and the held route stopped at 106 violations that sign-off did not see
@@ -164,6 +199,10 @@ proc hold_as_special {net} {
             incr boxes
         }
     }
+    foreach patch [wire_patches $wire] {
+        hold_box $special {*}$patch
+        incr boxes
+    }
     odb::dbWire_destroy $wire
     $net setSpecial
     foreach iterm [$net getITerms] {
@@ -176,11 +215,13 @@ proc hold_as_special {net} {
 # this one (its raw path, layers and vias by their technology numbers). Nets in skip keep their
 # wires. Each copied wire's raw path and shapes are then compared with the source's, and any
 # difference stops the stage.
-# a wire's raw path, opcode and operand, with its patches, which the shape print leaves out
+# A wire's raw stream, opcode and operand, with its patches, which the shape print leaves out. The
+# stream has length entries; count is a smaller number, and up to release 1.1 the trunk check read
+# only the first count of them.
 proc wire_raw {wire} {
     set raw {}
     if {$wire ne "NULL"} {
-        for {set index 0} {$index < [$wire count]} {incr index} {
+        for {set index 0} {$index < [$wire length]} {incr index} {
             lappend raw [$wire getOpcode $index] [$wire getData $index]
         }
     }

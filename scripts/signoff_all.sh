@@ -4,7 +4,8 @@ cd "$(dirname "$0")/.."
 
 usage() {
     echo "usage: scripts/signoff_all.sh [-o DIR] [--threads N] [-j CORES] [--check-threads N]"
-    echo "                              [--lane DIR] [--top DIR] [--checks-only] [--dry-run]"
+    echo "                              [--lane DIR] [--top DIR] [--eco NAME --base-top DIR]"
+    echo "                              [--checks-only] [--dry-run]"
 }
 
 out=build/release
@@ -13,6 +14,8 @@ cores=8
 check_threads=4
 lane=build/neq_lane
 top=build/neq_top
+eco=""
+base_top=""
 checks_only=0
 dry_run=0
 while [[ $# -gt 0 ]]; do
@@ -23,6 +26,8 @@ while [[ $# -gt 0 ]]; do
         --check-threads) check_threads=$2; shift 2 ;;
         --lane) lane=$2; shift 2 ;;
         --top) top=$2; shift 2 ;;
+        --eco) eco=$2; shift 2 ;;
+        --base-top) base_top=$2; shift 2 ;;
         --checks-only) checks_only=1; shift ;;
         --dry-run) dry_run=1; shift ;;
         *) usage; exit 2 ;;
@@ -135,7 +140,8 @@ check() {
 }
 
 # The placement summary is written into the run's folder, beside links to each level's stage
-# summaries and views, so that the check only reads the level's own folder.
+# summaries and views, so that the check only reads the level's own folder. An ECO's top has the
+# base's stages up to routing and its own final.
 mirror() {
     local folder=$out/levels
     rm -rf "$folder"
@@ -143,9 +149,10 @@ mirror() {
     for file in place.odb {cts,grt,route,final}_summary.rpt neq_lane_{SS,TT,FF}.lib; do
         ln -s "$(realpath -m "$lane/$file")" "$folder/neq_lane/$file"
     done
-    for file in place.odb {cts,grt,route,final}_summary.rpt; do
-        ln -s "$(realpath -m "$top/$file")" "$folder/neq_top/$file"
+    for file in place.odb {cts,grt,route}_summary.rpt; do
+        ln -s "$(realpath -m "${base_top:-$top}/$file")" "$folder/neq_top/$file"
     done
+    ln -s "$(realpath -m "$top/final_summary.rpt")" "$folder/neq_top/final_summary.rpt"
 }
 
 margins() {
@@ -186,8 +193,23 @@ else
     } | tee "$summary"
 fi
 
+# An ECO release rebuilds its base, release 1.1, checks it against its recorded hashes, and patches
+# the base's top; the lane is the base's.
+if [[ -n $eco ]] && ((!checks_only)); then
+    section build
+    stage kit              setup              build/kit/kit.tcl
+    stage base             base               build/base/verified
+    stage eco_synth        $eco-synth         build/$eco/neq_top/synth.v
+    stage eco_patch        build/$eco/neq_top/${eco}_patch.odb build/$eco/neq_top/${eco}_patch.odb
+    stage eco_route        build/$eco/neq_top/${eco}_route.odb build/$eco/neq_top/${eco}_route.odb
+    stage eco_repair       build/$eco/neq_top/${eco}_repair.odb build/$eco/neq_top/${eco}_repair.odb
+    stage eco_fix          build/$eco/neq_top/${eco}_fix.odb build/$eco/neq_top/${eco}_fix.odb
+    stage eco_finish       build/$eco/neq_top/final.odb build/$eco/neq_top/final.odb
+    stage eco_gds          $eco               build/$eco/neq_top/final.gds
+fi
+
 # build
-if ((!checks_only)); then
+if [[ -z $eco ]] && ((!checks_only)); then
     section build
     stage kit              setup              build/kit/kit.tcl
     stage lane_synth       neq_lane-synth     build/neq_lane/synth.v
@@ -212,7 +234,9 @@ if ((!checks_only)); then
     stage top_fix          neq_top-fix        build/neq_top/fix.odb
     stage top_finish       neq_top-finish     build/neq_top/final.odb
     stage top_gds          neq_top-gds        build/neq_top/final.gds
+fi
 
+if ((!checks_only)); then
     # The top's levels check looks for the lane's run under build/signoff, so both runs go there
     # by default, the lane first. The lane's GDS must not be streamed again between the two runs.
     section sign-off
@@ -241,7 +265,12 @@ plan='s/^FAIL ([^:]+):.*/\1/p; s/^check_floorplan [a-z_]+: ([0-9]+) failed$/\1 i
 loop='s/^LMS LOOP PASS: ([0-9]+ cycles).*/\1, limit 8/p; s/^LMS LOOP FAIL: (.*)/\1/p'
 
 check stage_hashes     '^(PASS|FAIL):' 's/^(PASS|FAIL): (.*)/\2/p' \
-    python3 scripts/stage_hashes.py "$(dirname "$lane")" --out "$out/stage_hashes.txt"
+    python3 scripts/stage_hashes.py "$(dirname "$lane")" ${eco:+--eco $eco} --out "$out/stage_hashes.txt"
+if [[ -n $eco ]]; then
+    check gds_diff     '^(PASS|FAIL)' 's/^(PASS|FAIL): (.*)/\2/p' \
+        "${PYTHON_EXE:-python3}" scripts/gds_diff.py "$base_top/final.gds" "$top/final.gds" --top neq_top \
+        --expect-layers "${ECO_LAYERS:-}" --json "$out/gds_diff.json"
+fi
 check scan_lane        '^SCAN (PASS|FAIL) neq_lane:' "$scan" scripts/scan_shift.sh -o "$out/scan/neq_lane" neq_lane "$lane/final.v"
 check scan_top         '^SCAN (PASS|FAIL) neq_top:' "$scan" scripts/scan_shift.sh -o "$out/scan/neq_top" neq_top "$top/final.v" "$lane/final.v"
 check four_state       '^XCHECK (PASS|FAIL)' "$xcheck" scripts/four_state.sh -o "$out/xcheck"
@@ -252,13 +281,13 @@ check flat_SS_shift    '^(PASS|FAIL) flat timing SS shift' "$slack" flat SS shif
 check flat_FF_shift    '^(PASS|FAIL) flat timing FF shift' "$slack" flat FF shift flat_timing
 check flat_clock       '^(PASS|FAIL) flat clock SS' "$clock" flat SS func flat_clock
 check rc_lane          '^(PASS|FAIL)(:|$)' "$rc" correlation neq_lane "$lane"
-check rc_top           '^(PASS|FAIL)(:|$)' "$rc" correlation neq_top "$top"
+check rc_top           '^(PASS|FAIL)(:|$)' "$rc" correlation neq_top "${base_top:-$top}"
 check margins_lane     '^(PASS|FAIL) neq_lane stage margins' "$margin" margins neq_lane
 check margins_top      '^(PASS|FAIL) neq_top stage margins' "$margin" margins neq_top
 check slvt_lane        '^ *(PASS|FAIL) ' "$slvt" python3 scripts/slvt_share.py "$lane/final.v"
 check slvt_top         '^ *(PASS|FAIL) ' "$slvt" python3 scripts/slvt_share.py "$top/final.v"
 check floorplan_lane   '^(PASS|FAIL) ' "$plan" floorplan neq_lane "$lane"
-check floorplan_top    '^(PASS|FAIL) ' "$plan" floorplan neq_top "$top"
+check floorplan_top    '^(PASS|FAIL) ' "$plan" floorplan neq_top "${base_top:-$top}"
 
 ((dry_run)) && exit 0
 printf '\n%s\n' "$((count - failures)) of $count passed, $failures failed, in $SECONDS s" | tee -a "$summary"

@@ -13,10 +13,16 @@ from pathlib import Path
 STAGES = ["synth.v", "floorplan.odb", "place.odb", "cts.odb", "grt.odb", "route.odb", "route.spef",
           "eco.odb", "eco.spef", "fix.odb", "fix.spef", "final.odb", "final.v", "final.def",
           "final.spef", "final.gds"]
-RESULTS = {
-    "neq_lane": STAGES + ["neq_lane.lef"] + [f"neq_lane_{corner}.lib" for corner in ("SS", "TT", "FF")],
-    "neq_top": STAGES,
-}
+LANE = STAGES + ["neq_lane.lef"] + [f"neq_lane_{corner}.lib" for corner in ("SS", "TT", "FF")]
+RESULTS = {"neq_lane": LANE, "neq_top": STAGES}
+
+
+# an ECO build: the base's lane, and the top's patch and rounds on the base's final top
+def eco_results(name):
+    rounds = [f"{name}_patch.txt", f"{name}_patch.odb", f"{name}_route.odb", f"{name}_route.spef",
+              f"{name}_repair.odb", f"{name}_fix.odb", f"{name}_fix.spef"]
+    return {"neq_lane": LANE, "neq_top": ["synth.v"] + rounds + ["final.odb", "final.v", "final.def",
+                                                                 "final.spef", "final.gds"]}
 
 # lines that carry the time of writing, not the design
 STAMPED = {
@@ -57,13 +63,13 @@ def digest(path):
     return sha.hexdigest()
 
 
-def hashes(build):
+def hashes(build, results):
     if Path(build).is_file():
         recorded = dict(line.split() for line in Path(build).read_text().splitlines() if line.strip())
         return [(level, name, recorded.get(f"{level}/{name}", "missing"))
-                for level, files in RESULTS.items() for name in files]
+                for level, files in results.items() for name in files]
     table = []
-    for level, files in RESULTS.items():
+    for level, files in results.items():
         for name in files:
             path = Path(build) / level / name
             table.append((level, name, digest(path) if path.is_file() else "missing"))
@@ -75,9 +81,11 @@ def main():
     parser.add_argument("build", help="build folder, or a file of recorded hashes")
     parser.add_argument("other", nargs="?", help="second build folder or hash file to compare with")
     parser.add_argument("--out", help="file for the first build's hashes")
+    parser.add_argument("--eco", help="name of the ECO whose results the build holds")
     arguments = parser.parse_args()
+    results = eco_results(arguments.eco) if arguments.eco else RESULTS
 
-    first = hashes(arguments.build)
+    first = hashes(arguments.build, results)
     if arguments.out:
         with open(arguments.out, "w") as stream:
             for level, name, value in first:
@@ -92,7 +100,7 @@ def main():
         print(f"PASS: {len(first)} results hashed")
         return 0
 
-    second = hashes(arguments.other)
+    second = hashes(arguments.other, results)
     differing = []
     for (level, name, one), (_, _, two) in zip(first, second):
         if one == "missing" or two == "missing":

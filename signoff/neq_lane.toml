@@ -2,9 +2,9 @@ include = "signoff/neq_lane.limits.toml"
 design = "designs/neq_lane.json"
 
 [files]
-synth = "build/neq_lane/synth.v"
-odb = "build/neq_lane/final.odb"
-gds = "build/neq_lane/final.gds"
+synth = "build/eco1/neq_lane/synth.v"
+odb = "build/eco1/neq_lane/final.odb"
+gds = "build/eco1/neq_lane/final.gds"
 
 [[mode]]
 name = "func"
