@@ -253,7 +253,7 @@ stage-hashes:
 
 compare-builds:
 	$(if $(OTHER),,$(error OTHER must name the build folder or hash file to compare with))
-	$(PYTHON) scripts/stage_hashes.py $(ECO) --eco $(ECO_NAME) $(if $(wildcard $(OTHER)/.),$(OTHER)/$(ECO_NAME),$(OTHER))
+	$(PYTHON) scripts/stage_hashes.py $(ECO) $(if $(wildcard $(OTHER)/.),$(OTHER)/$(ECO_NAME),$(OTHER)) --eco $(ECO_NAME)
 
 # hand-off views of every level, and the clean rebuild with sign-off and every own check
 include flow/handoff.mk

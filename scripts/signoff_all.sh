@@ -199,6 +199,7 @@ if [[ -n $eco ]] && ((!checks_only)); then
     section build
     stage kit              setup              build/kit/kit.tcl
     stage base             base               build/base/verified
+    lane_stopped=$stopped
     stage eco_synth        $eco-synth         build/$eco/neq_top/synth.v
     stage eco_patch        build/$eco/neq_top/${eco}_patch.odb build/$eco/neq_top/${eco}_patch.odb
     stage eco_route        build/$eco/neq_top/${eco}_route.odb build/$eco/neq_top/${eco}_route.odb
