@@ -14,7 +14,7 @@ BASE_TOP = $(BASE_BUILD)/neq_top
 
 .PHONY: base base-sources base-check
 
-base: $(BASE)/verified
+base: $(STAMPS)/base-verified.sha
 
 base-sources: $(BASE)/sources.txt
 
@@ -28,20 +28,27 @@ $(BASE)/sources.txt:
 	git rev-parse $(BASE_COMMIT) > $@
 
 # The base's own make builds both levels to GDS and the lane's views from its final database, as
-# release run 13 did stage by stage. It inherits no variable of this make's command line.
+# release run 13 did stage by stage. It inherits no variable of this make's command line, only a
+# dry run's -n.
 $(BASE)/built.txt: $(BASE)/sources.txt
-	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE) --no-print-directory -j1 THREADS=$(BASE_THREADS) LANE_VIEW_STAGE=final \
+	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE) --no-print-directory -j1 \
+	  $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n) THREADS=$(BASE_THREADS) LANE_VIEW_STAGE=final \
 	  neq_lane-gds neq_lane-views neq_top-gds
 	cat $< > $@
 
-# The verdict file is rewritten only when its content changes, so that the ECO after it is not
-# started again by a checkout laid anew.
+# The ECO follows the verdict's content through a stamp, so that a check run again, as after a
+# checkout laid anew, does not start the ECO again.
 $(eval $(call stamp,base-check,$(BASE_HASHES) scripts/stage_hashes.py))
 $(BASE)/verified: $(BASE)/built.txt $(STAMPS)/base-check.sha
 	$(PYTHON) scripts/stage_hashes.py $(BASE_BUILD) $(BASE_HASHES) > $(BASE)/compare.txt 2>&1 || \
 	  { cat $(BASE)/compare.txt; echo "base: the rebuilt release 1.1 differs from $(BASE_HASHES)"; exit 1; }
 	cat $(BASE)/compare.txt
-	if ! cmp -s $(BASE)/compare.txt $@; then cp $(BASE)/compare.txt $@; fi
+	cp $(BASE)/compare.txt $@
+
+$(STAMPS)/base-verified.sha: $(BASE)/verified
+	@mkdir -p $(STAMPS)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 base-check:
 	$(PYTHON) scripts/stage_hashes.py $(BASE_BUILD) $(BASE_HASHES)

@@ -17,12 +17,12 @@ $(ECO_NAME): $(ECO_TOP)/final.gds $(ECO_TOP)/final_$(ECO_NAME).png
 
 $(ECO_NAME)-synth: $(ECO_TOP)/synth.v
 
-$(ECO_LANE): $(BASE)/verified
+$(ECO_LANE): $(STAMPS)/base-verified.sha
 	mkdir -p $(ECO_TOP)
 	ln -sfn ../base/build/neq_lane $(ECO_LANE)
 
 $(eval $(call stamp,eco-synth,$(call design_files,neq_top) rtl/neq_coeffs.vh))
-$(ECO_TOP)/synth.v: $(STAMPS)/eco-synth.sha $(BASE)/verified
+$(ECO_TOP)/synth.v: $(STAMPS)/eco-synth.sha $(STAMPS)/base-verified.sha
 	mkdir -p $(ECO_TOP)
 	cd $(BASE) && LEVEL=neq_top LEVEL_DIR=$(abspath $(ECO_TOP)) KIT=build/kit/kit.tcl \
 	  RTL_FILES="$(abspath $(call design_files,neq_top))" yosys -q -l $(abspath $(ECO_TOP))/synth.log -c flow/synth.tcl

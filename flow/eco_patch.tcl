@@ -19,7 +19,6 @@ foreach corner [lsort [array names loaded_corners]] {
 timing_summary "base, extracted"
 stage_summary base 0 $reports/base_summary.rpt
 set block [ord::get_db_block]
-set base_cells [llength [$block getInsts]]
 
 # patch description from scripts/eco_cones.py
 set channel [open $::env(PATCH)]
@@ -31,8 +30,11 @@ foreach entry $entries {
     switch [lindex $entry 0] {
         endpoint { lappend endpoints [lrange $entry 1 end] }
         cell { lappend cells [lrange $entry 1 end] }
-        new_register - removed_register {
-            error "the patch [lindex $entry 0 0]s [lindex $entry 1]: this ECO copies cones onto kept registers only"
+        new_register {
+            error "the change adds register [lindex $entry 1], and this script joins no new flop to a chain or clock"
+        }
+        removed_register {
+            error "the change removes register [lindex $entry 1], and this script keeps every register"
         }
         default { error "unknown patch entry: $entry" }
     }
