@@ -256,7 +256,7 @@ compare-builds:
 	$(PYTHON) scripts/stage_hashes.py $(ECO) $(if $(wildcard $(OTHER)/.),$(OTHER)/$(ECO_NAME),$(OTHER)) --eco $(ECO_NAME)
 
 # hand-off views of every level, and the clean rebuild with sign-off and every own check
-include flow/handoff.mk
 include flow/base.mk
 include flow/eco.mk
+include flow/handoff.mk
 include flow/signoff.mk

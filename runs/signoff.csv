@@ -8,7 +8,7 @@ neq_lane,excepted_endpoints,0
 neq_lane,exceptions,4
 neq_lane,hold_slack_ns,0.000629
 neq_lane,period_ns,0.9645
-neq_lane,power_mw,37.0153
+neq_lane,power_mw,37.0316
 neq_lane,setup_slack_ns,0.002572
 neq_lane,synth_cells,48980
 neq_lane,timed_endpoints,13956
@@ -20,12 +20,12 @@ neq_top,core_area_um2,20867
 neq_top,die_area_um2,155568
 neq_top,excepted_endpoints,4555
 neq_top,exceptions,13
-neq_top,hold_slack_ns,0.010071
+neq_top,hold_slack_ns,0.009885
 neq_top,max_delays_ns,13.4645
 neq_top,period_ns,0.9645
-neq_top,power_mw,308.602
-neq_top,setup_slack_ns,0.011765
-neq_top,synth_cells,8098
+neq_top,power_mw,308.743
+neq_top,setup_slack_ns,0.011763
+neq_top,synth_cells,8089
 neq_top,throughput_gbps,99.5334
 neq_top,timed_endpoints,13625
-neq_top,wire_length_um,411026
+neq_top,wire_length_um,411032

@@ -12,6 +12,7 @@ parser.add_argument("--level", required=True)
 parser.add_argument("--folder", required=True, help="the level's hand-off folder")
 parser.add_argument("--build", required=True, help="the level's build folder")
 parser.add_argument("--stamp", required=True, help="the finish stage's input stamp")
+parser.add_argument("--inputs-root", default=".", help="the checkout that the stamp's paths are relative to")
 parser.add_argument("--views-script", required=True)
 parser.add_argument("--gds-log", required=True)
 parser.add_argument("--supply-layers", nargs="+", required=True)
@@ -83,7 +84,7 @@ if os.path.isfile(arguments.stamp):
     changed = []
     for line in open(arguments.stamp):
         digest, path = line.split(maxsplit=1)
-        path = path.strip()
+        path = os.path.normpath(os.path.join(arguments.inputs_root, path.strip()))
         if not os.path.isfile(path) or sha256(path) != digest:
             changed.append(path)
     source["flow_inputs_changed_since_build"] = changed

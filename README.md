@@ -31,9 +31,42 @@ met**: RC correlation stays open in `signoff/pending`, with the attempts listed 
 Figures in this README come from release run 13 unless a line names another run. The commits after `098344d`
 change only documents and `signoff/pending`, which no stage reads.
 
+**Release 1.2 is in progress and not declared.** It changes one register of the top (the automatic CONFIG now
+follows every order of resets) as a functional ECO on release 1.1's routed top, described under *Release 1.2*.
+ECO run 1 (`runs/eco-1.rst`) built it in a working checkout at commit `e21ce93`: SIGNOFF PASS at both levels (lane 27 checks, top 30 with the frozen, equivalence
+and rtl checks; setup +11.8 ps at SS, hold +9.9 ps at FF).
+
 Earlier releases: release 1.0 (commit `7eaa2c5`, release run 10) passed sign-off at both levels on one clean build,
 but a clean rebuild of its flow (commit `781c9d1`) failed the top's sign-off, and release run 11 (commit `a997996`)
 failed the top's sign-off on setup and slew after its ECO had routed the clock trunk again.
+
+## Release 1.2 (in progress)
+
+Release 1.1 left the line domain without a configuration when a fabric reset met a line reset or came before the
+automatic CONFIG of a line reset. `map_ready` then stayed 0 until software sent CONFIG, and software could not tell
+this from the fabric side, so a port of the receiver stopped taking bursts without an error. This is the reason
+for changing the RTL after its freeze (commit `1cd1de3`): the fabric reset now leaves a CONFIG owed (`resend` in
+`neq_cdc` resets to 1), so every order of resets, power-on included, ends with an automatic CONFIG from the
+register file's SEED and GEAR. The interface specification gives each reset order (*Configuration after a reset*,
+*When both resets meet*). Nine new bench cases cover them; they pass on the changed RTL and fail on release 1.1's.
+
+The change is made on release 1.1's routed top, not by a new implementation, and the lane is release 1.1's
+(`doc/flow.rst`, *Functional ECO on a released top*). `make base` rebuilds commit `098344d` from the repository's
+history and stops unless all 36 stage results equal `runs/release-13.hashes`; it matched on this machine. `make
+eco1` then patches the top. ECO run 1's footprint (`runs/eco-1.rst`, `runs/eco-1-region.png`):
+
+- one register's next state changed (`u_cdc.resend`), and no register was added;
+- 2 cells added (NOR2xp67, OAI221xp5) in fill beside their pins, 2 gates removed, none resized or moved, the
+  farthest load of a new cell 2.02 um away;
+- 11 nets routed again, every one of the other 14,008 signal nets held as drawn, the clock trunk's patches
+  included, and 0 router violations;
+- layers M2 to M7 of the final GDS differ from release 1.1's (154, 181, 77, 35, 19 and 5 shapes), and no other;
+- the repair round found nothing to repair, and the flow's slack is release 1.1's (SS setup +15.9 ps, FF hold
+  +9.9 ps; the new cells' paths +913.6 ps and +20.2 ps).
+
+A second build of the ECO in the same folder gave the same 33 results (`make compare-builds`). To declare release
+1.2 a clean `make signoff` from a fresh clone and a second clean build are still needed, with `--release` at both
+levels and `make handoff`.
 
 ## Release 1.1
 
@@ -158,7 +191,7 @@ counted for each SRAM, as the Toliman-NEQ integration notes explain in section *
 ## What is closed and what is open
 
 Closed, on release run 13: the specification (doc/interface.rst, doc/plan.rst) and its reviews
-(doc/design_review.rst), the reference model, the RTL of both levels, frozen at commit `a9e1b87`, the testbench with
+(doc/design_review.rst), the reference model, the RTL of both levels, frozen at commit `a9e1b87` for release 1.1, the testbench with
 coverage and mutants at both levels, the floorplan within its area goal, both levels from synthesis to GDS with
 SIGNOFF PASS in one clean `make signoff` and with `--release`, a second clean build of the same commit equal in every
 stage result, the top's supply mesh within its drop limit, its clock trees within their slew limit, the hand-off
@@ -175,10 +208,11 @@ Open (rows in `signoff/pending`):
 
 Known weaknesses: the lane's slack at sign-off is thin (setup +2.6 ps at SS, hold +0.6 ps at FF, the hold into an
 SRAM input and therefore an estimate); the top's stage margins read -16 to -19 ps against the final slack (within
-the 50 ps limit); the held-route session of the top's rounds holds the trunk's paths but not the router's patches
-(rectangles) on them, which only the repair in place sees; twelve flip-flops of each lane hold carry-save bits that
+the 50 ps limit); release 1.1's trunk check read only the first part of each wire's raw stream and its held route
+held no patches, both fixed for release 1.2's ECO; twelve flip-flops of each lane hold carry-save bits that
 synthesis finds constant; the prefix adder and carry-save code is repeated in `neq_outlayer` and `neq_lms`; the
-top's automatic CONFIG is lost if a fabric reset meets a line reset (software must send it, as documented); one
+automatic CONFIG of release 1.1 is lost if a fabric reset meets a line reset (fixed in release 1.2's RTL); the ECO's
+patch script refuses a change that adds a register; one
 control mutant survives at the top and five in the lane, argued unreachable in `runs/mutants-1.rst`; setup repair
 on the routed top stops on a segmentation fault unless an estimate lies beneath the extraction, and repair's
 estimates of the nets it changes then miss the routed result by 40 to 80 ps; the lane's ECO rounds route all nets
@@ -188,7 +222,8 @@ again, 16 to 20 minutes a round.
 
 The RTL is frozen at commit `a9e1b87`, whose last change gates the lanes' scan outputs with `scan_mode` after the
 top's global route showed a 200 ps functional path to the north edge. From this commit on, an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. The one change since, for release 1.2, is commit `1cd1de3`
+(`neq_cdc`, the automatic CONFIG after every order of resets), for the reason given under *Release 1.2*.
 
 ## Using it
 
@@ -197,7 +232,9 @@ Icarus Verilog, Python 3 with numpy, the ASAP7 platform of OpenROAD-flow-scripts
 `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
     make ci                       # the test command: checks, testbench, placement of the lane, early sign-off
-    make signoff                  # everything from an empty build/: both levels to GDS, both sign-offs, every own check
+    make signoff                  # everything from an empty build/: release 1.1 rebuilt, the ECO, both sign-offs, every own check
+    make base                     # release 1.1 from commit 098344d, checked against its recorded stage hashes
+    make eco1                     # the top's functional ECO on the base, and eco1-gds-diff for its GDS layers
     make handoff                  # the hand-off folder of each level under build/handoff/, from the final databases
     python3 model/train.py && python3 model/gen_rtl_coeffs.py   # retrain and regenerate the coefficients
 
