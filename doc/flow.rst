@@ -688,6 +688,11 @@ against the changed RTL's synthesis, and its rtl check reads the changed RTL. It
 from the base's final top and keeps its ports, pins, pin order, outline, placement and clock tree. The gates that
 the patch removes are listed as exceptions.
 
+``make handoff`` writes the hand-off folders from the ECO's folder ``build/eco1/``: the top's final files of the
+ECO and the lane's of the base, to which ``build/eco1/neq_lane`` links. Each manifest checks the flow inputs that
+its level's last stage read against those on disk: the top's from the ECO's finish stamp in this checkout, the
+lane's from the base's finish stamp in ``build/base/``.
+
 Repeatable builds
 =================
 

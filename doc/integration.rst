@@ -468,7 +468,8 @@ Views and corners
 =================
 
 ``make handoff`` writes the views of both levels from the final databases of a completed build, and starts no flow
-stage. The chip takes the folder ``build/handoff/neq_top/``. The folder ``build/handoff/neq_lane/`` holds the same
+stage. From release 1.2 on these are the ECO's top and release 1.1's lane (Toliman-NEQ physical flow, *Functional
+ECO on a released top*). The chip takes the folder ``build/handoff/neq_top/``. The folder ``build/handoff/neq_lane/`` holds the same
 views of the lane, which a flat analysis reads together with the top's.
 
 .. list-table::

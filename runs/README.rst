@@ -9,7 +9,8 @@ clock tree they use ideal clocks. The records beside this file give the cause an
 ``neq_top-release-12.png`` and ``neq_lane-release-12.png`` those of release run 12 (commit ``067910b``) and of
 release run 13 (commit ``098344d``, release 1.1), whose finish stage wrote the same pictures byte for byte, and
 ``neq_top-eco-12g.png`` the final layout of pass 12g's top (build c3), ``neq_top-mouth-7.png`` shows release run 7's top at its north edge over the middle channel, with the rows of the map's input
-buffers and the channel's wires.
+buffers and the channel's wires. ``eco-1-region.png`` shows the region of ECO 1 on release 1.1's top, its two new
+cells and eleven routed nets highlighted.
 
 .. list-table::
    :header-rows: 1
@@ -780,3 +781,12 @@ buffers and the channel's wires.
      - 0
      -
      - release-13.rst
+   * - ECO run 1, top (``d5b381d`` with local changes, working checkout, the ECO on release 1.1)
+     - sign-off
+     - +11.8
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     -
+     - eco-1.rst

@@ -239,6 +239,32 @@ output differs between the netlists``), a truncated netlist and a missing file.
 
 ``runs/eco-1-region.png`` shows the region, with the two new cells and the eleven routed nets highlighted.
 
+Sign-off
+========
+
+``make signoff THREADS=8`` at ``d5b381d`` with the local changes named above, sign-off on 8 cores:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Result
+   * - lane
+     - SIGNOFF PASS, 27 checks (680 s); the lane is release 1.1's
+   * - top
+     - SIGNOFF PASS, 30 checks (2,265 s): frozen (7 of 7, with the two removed gates as its one exception),
+       equivalence against the changed RTL's synthesis, rtl, mutants; setup +11.8 ps at SS, hold +9.9 ps at FF
+       (release 1.1: +10.1 ps), worst hold path ``u_cdc.line_was_up`` to ``u_cdc.held_opcode[0]``; cells added
+       2, removed 2, nets rerouted 13 by sign-off's count; power 308.74 mW, IR drop 1.340%, clock skew 46.6 ps,
+       wire 411,031.5 um
+
+Sign-off counts 13 rerouted nets where the flow's report counts 11 routed and 2 removed. The own checks had
+finished stage_hashes (33 results), gds_diff, scan_lane, scan_top (19 chains, 28,815 flops) and four_state, each
+passing, when the machine was shut down; the other twelve (lms_loop, the four flat timing checks, flat clock, RC
+correlation, stage margins, SLVT share and floorplan at each level) have no result from this run. The clean
+builds of release 1.2 ran them all.
+
 Not checked or open
 ===================
 

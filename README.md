@@ -212,7 +212,9 @@ the 50 ps limit); release 1.1's trunk check read only the first part of each wir
 held no patches, both fixed for release 1.2's ECO; twelve flip-flops of each lane hold carry-save bits that
 synthesis finds constant; the prefix adder and carry-save code is repeated in `neq_outlayer` and `neq_lms`; the
 automatic CONFIG of release 1.1 is lost if a fabric reset meets a line reset (fixed in release 1.2's RTL); the ECO's
-patch script refuses a change that adds a register; one
+patch script refuses a change that adds a register; the ECO's scripts repeat the opening lines of the stage
+scripts and the finish stage's extraction and reports (`flow/eco_finish.tcl` beside `flow/finish.tcl`), which a
+change of one must follow in the other; one
 control mutant survives at the top and five in the lane, argued unreachable in `runs/mutants-1.rst`; setup repair
 on the routed top stops on a segmentation fault unless an estimate lies beneath the extraction, and repair's
 estimates of the nets it changes then miss the routed result by 40 to 80 ps; the lane's ECO rounds route all nets
