@@ -14,7 +14,7 @@ Outline and placement
 =====================
 
 The block is a hard macro of 623.268 by 249.600 um (155,568 um2, 2.497:1), as laid out by the floorplan of release
-run 13, the build of release 1.1. Eight instances of the hardened lane ``neq_lane``, each 143.316 by 99.900 um, stand in
+run 13, the build of release 1.1, and kept unchanged by release 1.2's ECO. Eight instances of the hardened lane ``neq_lane``, each 143.316 by 99.900 um, stand in
 two rows of four along a horizontal spine 37.8 um high, which spans y = 105.9 to 143.7 um and holds the top's
 standard cells. Lane 2c is placed R0 in the south row and lane 2c+1 mirrored (MX) in the north row of column c, so
 every lane faces the spine. The channels between the columns and at the west and east edges are 9.900 to 10.080 um
@@ -155,8 +155,8 @@ at the die's edge as well.
 Current and drop
 ----------------
 
-Each rail carries the whole current of the instance: release run 13 drew 308.6 mW on the workload at TT, 441 mA a
-rail, which is 6.8 mA a VDD bump and 7.3 mA a VSS bump on average. The current of the most loaded single bump was
+Each rail carries the whole current of the instance: release run 14 (release 1.2) drew 308.7 mW on the workload at TT, 441 mA
+a rail, which is 6.8 mA a VDD bump and 7.3 mA a VSS bump on average. The current of the most loaded single bump was
 not read out of the analysis.
 
 The static drop limit is 3% of the supply on each rail, counted from the bumps to each cell. The drops of the two
@@ -440,7 +440,7 @@ SRAM enables low, so shifting never reaches the SRAMs, and opens the gates throu
 
 The chains are stitched by location after placement, so the order within a chain is in the netlist only. The kit's
 scan flip-flop ``SDFHx1`` has only an inverted output, so the data is inverted at each link of a chain, and the
-pattern generator must read the chains from the netlist. The scan shift simulation of release run 13 shifted all
+pattern generator must read the chains from the netlist. The scan shift simulation of release run 14 shifted all
 19 chains, 28,815 flip-flops, through both levels' final netlists.
 
 

@@ -10,7 +10,8 @@ clock tree they use ideal clocks. The records beside this file give the cause an
 release run 13 (commit ``098344d``, release 1.1), whose finish stage wrote the same pictures byte for byte, and
 ``neq_top-eco-12g.png`` the final layout of pass 12g's top (build c3), ``neq_top-mouth-7.png`` shows release run 7's top at its north edge over the middle channel, with the rows of the map's input
 buffers and the channel's wires. ``eco-1-region.png`` shows the region of ECO 1 on release 1.1's top, its two new
-cells and eleven routed nets highlighted.
+cells and eleven routed nets highlighted. ``neq_top-release-14.png`` is the final top of release run 14 (commit ``134fb9e``,
+release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -790,3 +791,39 @@ cells and eleven routed nets highlighted.
      - 0
      -
      - eco-1.rst
+   * - release run 14, lane (``134fb9e``, clean, release 1.2, release 1.1's lane)
+     - sign-off
+     - +2.6
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     -
+     - release-14.rst
+   * - release run 14, top (``134fb9e``, clean, release 1.2, the ECO on release 1.1)
+     - sign-off
+     - +11.8
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     -
+     - release-14.rst
+   * - build r2, lane (``134fb9e``, clean, the repeat)
+     - sign-off
+     - +2.6
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     -
+     - release-14.rst
+   * - build r2, top (``134fb9e``, clean, the repeat)
+     - sign-off
+     - +11.8
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     -
+     - release-14.rst

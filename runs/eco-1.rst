@@ -262,8 +262,8 @@ Sign-off
 Sign-off counts 13 rerouted nets where the flow's report counts 11 routed and 2 removed. The own checks had
 finished stage_hashes (33 results), gds_diff, scan_lane, scan_top (19 chains, 28,815 flops) and four_state, each
 passing, when the machine was shut down; the other twelve (lms_loop, the four flat timing checks, flat clock, RC
-correlation, stage margins, SLVT share and floorplan at each level) have no result from this run. The clean
-builds of release 1.2 ran them all.
+correlation, stage margins, SLVT share and floorplan at each level) have no result from this run. Release
+run 14 and its repeat ran them all on clean builds of commit ``134fb9e`` (``release-14.rst``).
 
 Not checked or open
 ===================

@@ -7,40 +7,38 @@ fixed 8-bit hidden layers and an output layer that a gear-shift LMS adapts per b
 in two 256x128 SRAMs per lane. The top builds the lane windows, runs the burst controller on the MAC's burst map
 and serves an AHB-Lite register port on the fabric clock.
 
-![Top level of release runs 12 and 13 (the same layout) after routing: eight lanes in two rows along the spine, the north pins above the channel between columns 1 and 2 with the rows of the map's input buffers at its mouth, the line clock entering at the southwest corner](runs/neq_top-release-12.png)
+![Top level of release 1.2 (release run 14) after routing: eight lanes in two rows along the spine, the north pins above the channel between columns 1 and 2 with the rows of the map's input buffers at its mouth, the line clock entering at the southwest corner](runs/neq_top-release-14.png)
 
 ## Status
 
-**Release 1.1** is the state of commit `098344d`, built by **release run 13** (`runs/release-13.rst`), a
-`make signoff THREADS=8` from a fresh clone with an empty build folder. It passed sign-off at both levels:
+**Release 1.2** is the state of commit `134fb9e`, built by **release run 14** (`runs/release-14.rst`), a
+`make signoff THREADS=8` from a fresh clone with an empty build folder. It rebuilt release 1.1 equal to its
+recorded stage hashes, made the top's functional ECO on it and passed sign-off at both levels:
 
-- the lane: **SIGNOFF PASS** (27 checks; `--release`: SIGNOFF PASS, 28 checks), setup +2.6 ps at SS and hold
-  +0.6 ps at FF, both thin;
-- the top: **SIGNOFF PASS** (29 checks; `--release`: SIGNOFF PASS, 30 checks), setup +11.8 ps at SS, hold
-  +10.1 ps at FF, no routing violation.
+- the lane, release 1.1's own (the same GDS, netlist and SPEF): **SIGNOFF PASS** (27 checks; `--release`:
+  SIGNOFF PASS, 28 checks), setup +2.6 ps at SS and hold +0.6 ps at FF, both thin;
+- the top, as an ECO of release 1.1: **SIGNOFF PASS** (30 checks, the frozen, equivalence and rtl checks among
+  them; `--release`: SIGNOFF PASS, 31 checks), setup +11.8 ps at SS, hold +9.9 ps at FF, no
+  routing violation.
 
-A second clean build of the same commit, run beside it (build `c8`), gave the same content in all 36 stage results
-of both levels (`make compare-builds`), the final GDS, netlist and SPEF included, and the same sign-off verdicts;
-release run 12 (commit `067910b`, the same flow) had given them too. `make handoff` built both levels' hand-off
-folders from release run 13 on a checkout without local changes, shift-mode views included.
+A second clean build of the same commit, run beside it (build `r2`), gave the same content in all 33 stage results
+(`make compare-builds`), the final GDS, netlist and SPEF of both levels included, and the same verdicts. `make
+handoff` built both levels' hand-off folders from release run 14 on a checkout without local changes.
 
-Release run 13's own checks passed 40 of 42. RC correlation failed at both levels (lane -8.18% worst and 2.20%
-mean absolute error, top +30.56% and 3.98%, against 5% and 2%), so **the requirements' second exit criterion is not
-met**: RC correlation stays open in `signoff/pending`, with the attempts listed below.
+Release run 14's own checks passed 17 of 19. RC correlation failed at both levels with release 1.1's figures (lane
+-8.18% worst and 2.20% mean absolute error, top +30.56% and 3.98%, against 5% and 2%), so **the requirements'
+second exit criterion is not met**: RC correlation stays open in `signoff/pending`, with the attempts listed under
+*Release 1.1*.
 
-Figures in this README come from release run 13 unless a line names another run. The commits after `098344d`
-change only documents and `signoff/pending`, which no stage reads.
+Figures in this README come from release run 14 unless a line names another run. ECO run 1 (`runs/eco-1.rst`,
+commits `e21ce93` and `d5b381d` in a working checkout) gave the same figures before it.
 
-**Release 1.2 is in progress and not declared.** It changes one register of the top (the automatic CONFIG now
-follows every order of resets) as a functional ECO on release 1.1's routed top, described under *Release 1.2*.
-ECO run 1 (`runs/eco-1.rst`) built it in a working checkout at commit `e21ce93`: SIGNOFF PASS at both levels (lane 27 checks, top 30 with the frozen, equivalence
-and rtl checks; setup +11.8 ps at SS, hold +9.9 ps at FF).
+Earlier releases: release 1.1 (commit `098344d`, release run 13) and release 1.0 (commit `7eaa2c5`, release run
+10) passed sign-off at both levels on one clean build. A clean rebuild of release 1.0's flow (commit `781c9d1`)
+failed the top's sign-off, and release run 11 (commit `a997996`) failed the top's sign-off on setup and slew after
+its ECO had routed the clock trunk again.
 
-Earlier releases: release 1.0 (commit `7eaa2c5`, release run 10) passed sign-off at both levels on one clean build,
-but a clean rebuild of its flow (commit `781c9d1`) failed the top's sign-off, and release run 11 (commit `a997996`)
-failed the top's sign-off on setup and slew after its ECO had routed the clock trunk again.
-
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.1 left the line domain without a configuration when a fabric reset met a line reset or came before the
 automatic CONFIG of a line reset. `map_ready` then stayed 0 until software sent CONFIG, and software could not tell
@@ -52,21 +50,21 @@ register file's SEED and GEAR. The interface specification gives each reset orde
 
 The change is made on release 1.1's routed top, not by a new implementation, and the lane is release 1.1's
 (`doc/flow.rst`, *Functional ECO on a released top*). `make base` rebuilds commit `098344d` from the repository's
-history and stops unless all 36 stage results equal `runs/release-13.hashes`; it matched on this machine. `make
-eco1` then patches the top. ECO run 1's footprint (`runs/eco-1.rst`, `runs/eco-1-region.png`):
+history and stops unless all 36 stage results equal `runs/release-13.hashes`; it matched in both builds of release
+run 14. `make eco1` then patches the top. The ECO's footprint in release run 14 (`runs/release-14.rst`, the same
+as ECO run 1's in `runs/eco-1.rst`, region pictured in `runs/eco-1-region.png`):
 
 - one register's next state changed (`u_cdc.resend`), and no register was added;
 - 2 cells added (NOR2xp67, OAI221xp5) in fill beside their pins, 2 gates removed, none resized or moved, the
   farthest load of a new cell 2.02 um away;
-- 11 nets routed again, every one of the other 14,008 signal nets held as drawn, the clock trunk's patches
-  included, and 0 router violations;
+- 11 nets routed again (13 changed nets by sign-off's count, the 2 removed ones included), every one of the other
+  14,008 signal nets held as drawn, the clock trunk's patches included, and 0 router violations;
 - layers M2 to M7 of the final GDS differ from release 1.1's (154, 181, 77, 35, 19 and 5 shapes), and no other;
-- the repair round found nothing to repair, and the flow's slack is release 1.1's (SS setup +15.9 ps, FF hold
-  +9.9 ps; the new cells' paths +913.6 ps and +20.2 ps).
+- the repair round found nothing to repair; sign-off reads setup +11.8 ps at SS as in release 1.1 and hold +9.9 ps
+  at FF (release 1.1: +10.1 ps), 308.74 mW against 308.6 mW.
 
-A second build of the ECO in the same folder gave the same 33 results (`make compare-builds`). To declare release
-1.2 a clean `make signoff` from a fresh clone and a second clean build are still needed, with `--release` at both
-levels and `make handoff`.
+What stays open is release 1.1's list below: RC correlation at both levels and the lane's thin slack. The lost
+automatic CONFIG is no longer among the weaknesses.
 
 ## Release 1.1
 
@@ -160,7 +158,8 @@ route); its clean build, release run 9, stopped in the lane's ECO on a pin witho
 
 ## Targets and results
 
-Figures from release run 13 (commit `098344d`); `runs/signoff.csv` holds the figures that its `--record` wrote.
+Figures from release run 14 (commit `134fb9e`); `runs/signoff.csv` holds the figures that its `--record` wrote, the
+same as ECO run 1's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -168,17 +167,17 @@ Figures from release run 13 (commit `098344d`); `runs/signoff.csv` holds the fig
 | Latency, samples to soft symbols | at most 14 cycles | 12 cycles | bench |
 | LMS loop, weight use to update in use | at most 8 cycles | 7 cycles | LMS loop bench |
 | Line clock, setup at SS | 0.9645 ns | lane +2.6 ps; top +11.8 ps; flat +6.3 ps | sign-off, flat timing |
-| Hold at FF | 8 ps uncertainty | lane +0.6 ps into `u_wram0` (estimate); top +10.1 ps; flat +8.6 ps | sign-off, flat timing |
+| Hold at FF | 8 ps uncertainty | lane +0.6 ps into `u_wram0` (estimate); top +9.9 ps; flat +8.6 ps | sign-off, flat timing |
 | Lane size | about 28,000 cells | 48,980 cells after synthesis, 45,976 signed off (buffers and ties aside) | lane sign-off |
-| Top size | about 12,000 cells | 8,098 after synthesis, 7,705 signed off (buffers and ties aside) | top sign-off |
+| Top size | about 12,000 cells | 8,089 after synthesis, 7,691 signed off (buffers and ties aside) | top sign-off |
 | Die area (goal) | at most 160,000 um2, about 2.5:1 | 623.268 x 249.600 um, 155,568 um2, 2.497:1 | top sign-off, floorplan check |
 | Lane starting utilization | 52% | 52.01% | floorplan check |
 | Channels | at most 12 um | 9.900 to 10.080 um, 6.0 um north and south | floorplan check |
 | Insertion delay, skew | 595 ps, 100 ps | flat at SS: 582.1 ps, 60.4 ps | flat clock check |
 | Clock slew at the registers | 60 ps at TT | lane 42.5 ps, top 29.8 ps | sign-off |
 | Slew limit | 320 ps; the views' data inputs 200 ps (lane) and 100 ps (top) | lane 294.1 ps; top 318.4 ps | sign-off |
-| Static IR drop | 3% (1% lane, 2% top) | estimates: lane 0.253% (VDD), 0.173% (VSS); top 1.340% (VDD), 0.900% (VSS) | sign-off |
-| Power on the workload, TT | | estimates: lane 37.02 mW; top 308.6 mW | sign-off |
+| Static IR drop | 3% (1% lane, 2% top) | estimates: lane 0.253% (VDD), 0.173% (VSS); top 1.340% (VDD), 0.901% (VSS) | sign-off |
+| Power on the workload, TT | | estimates: lane 37.03 mW; top 308.7 mW | sign-off |
 | RC correlation | 5% per path, 2% mean | lane -8.18%, 2.20%; top +30.56%, 3.98% (not met) | RC correlation check |
 | Stage margins | each stage within 50 ps of the final slack | lane within 5.1 ps; top within 19.4 ps | stage margin check |
 | SLVT share | at most 28% of cells | lane 1.13%, top 2.08% | SLVT check |
@@ -190,35 +189,36 @@ counted for each SRAM, as the Toliman-NEQ integration notes explain in section *
 
 ## What is closed and what is open
 
-Closed, on release run 13: the specification (doc/interface.rst, doc/plan.rst) and its reviews
-(doc/design_review.rst), the reference model, the RTL of both levels, frozen at commit `a9e1b87` for release 1.1, the testbench with
-coverage and mutants at both levels, the floorplan within its area goal, both levels from synthesis to GDS with
-SIGNOFF PASS in one clean `make signoff` and with `--release`, a second clean build of the same commit equal in every
+Closed, on release run 14: the specification (doc/interface.rst, doc/plan.rst) and its reviews
+(doc/design_review.rst), the reference model, the RTL of both levels (frozen at commit `a9e1b87`, with release
+1.2's one change), the testbench with coverage and mutants at both levels, the floorplan within its area goal,
+release 1.1 rebuilt equal to its record, release 1.2's functional ECO on its routed top, SIGNOFF PASS at both
+levels in one clean `make signoff` and with `--release`, a second clean build of the same commit equal in every
 stage result, the top's supply mesh within its drop limit, its clock trees within their slew limit, the hand-off
-views of both levels in both modes (`make handoff`), and these own checks: scan shift through all 19 chains, the
-four-state check, the LMS loop, flat timing in both modes, flat insertion and skew, the stage margins of both levels,
-SLVT share, and the floorplan and scan targets.
+views of both levels in both modes (`make handoff`), and these own checks: the ECO's GDS layers, scan shift through
+all 19 chains, the four-state check, the LMS loop, flat timing in both modes, flat insertion and skew, the stage
+margins of both levels, SLVT share, and the floorplan and scan targets.
 
 Open (rows in `signoff/pending`):
 
-- RC correlation at both levels: release run 13 read -8.18% and 2.20% at the lane
+- RC correlation at both levels: release run 14 read -8.18% and 2.20% at the lane
   (`u_outlayer.weight_segment[9].u_gate.u_icg/ENA`) and +30.56% and 3.98% at the top (`u_burst.take_entry[9]`),
-  against 5% and 2%. While this stays open, the requirements' second exit criterion is not met. The attempts and
-  what limits them are listed under *Release 1.1*.
+  against 5% and 2%, as release run 13 did. While this stays open, the requirements' second exit criterion is not
+  met. The attempts and what limits them are listed under *Release 1.1*.
 
 Known weaknesses: the lane's slack at sign-off is thin (setup +2.6 ps at SS, hold +0.6 ps at FF, the hold into an
 SRAM input and therefore an estimate); the top's stage margins read -16 to -19 ps against the final slack (within
-the 50 ps limit); release 1.1's trunk check read only the first part of each wire's raw stream and its held route
-held no patches, both fixed for release 1.2's ECO; twelve flip-flops of each lane hold carry-save bits that
-synthesis finds constant; the prefix adder and carry-save code is repeated in `neq_outlayer` and `neq_lms`; the
-automatic CONFIG of release 1.1 is lost if a fabric reset meets a line reset (fixed in release 1.2's RTL); the ECO's
-patch script refuses a change that adds a register; the ECO's scripts repeat the opening lines of the stage
-scripts and the finish stage's extraction and reports (`flow/eco_finish.tcl` beside `flow/finish.tcl`), which a
-change of one must follow in the other; one
-control mutant survives at the top and five in the lane, argued unreachable in `runs/mutants-1.rst`; setup repair
-on the routed top stops on a segmentation fault unless an estimate lies beneath the extraction, and repair's
-estimates of the nets it changes then miss the routed result by 40 to 80 ps; the lane's ECO rounds route all nets
-again, 16 to 20 minutes a round.
+the 50 ps limit); the top's GDS holds the shapes of the 131 kit cells that the lane also uses twice, lying on each
+other, because `flow/stream_gds.py` adds the lane GDS's copy of those cells to the kit's (`runs/release-14.rst`;
+DRC and LVS pass on it, but the file is larger than needed); twelve flip-flops of each lane hold carry-save bits
+that synthesis finds constant; the prefix adder and carry-save code is repeated in `neq_outlayer` and `neq_lms`;
+the ECO's patch script refuses a change that adds a register; the ECO's scripts repeat the opening lines of the
+stage scripts and the finish stage's extraction and reports (`flow/eco_finish.tcl` beside `flow/finish.tcl`),
+which a change of one must follow in the other; one control mutant survives at the top and five in the lane,
+argued unreachable in `runs/mutants-1.rst` (the top's again for the changed RTL in `runs/release-14.rst`); setup
+repair on the routed top stops on a segmentation fault unless an estimate lies beneath the extraction, and
+repair's estimates of the nets it changes then miss the routed result by 40 to 80 ps; the lane's ECO rounds route
+all nets again, 16 to 20 minutes a round.
 
 ### RTL freeze
 
@@ -241,8 +241,8 @@ Icarus Verilog, Python 3 with numpy, the ASAP7 platform of OpenROAD-flow-scripts
     python3 model/train.py && python3 model/gen_rtl_coeffs.py   # retrain and regenerate the coefficients
 
 `make signoff` prints one line a stage and a check, writes them to `build/release/summary.txt` and ends non-zero
-if any failed; it took 3 hours 11 minutes on 8 threads in release run 12, which ran alone. Single stages are `make LEVEL-STAGE` (for example
-`make neq_top-route`), and `signoff run signoff/neq_lane.toml` or `signoff/neq_top.toml` signs off one level.
+if any failed; it took 3 hours 17 minutes on 8 threads in release run 14, beside a second build. Single stages
+are `make LEVEL-STAGE` (for example `make neq_top-route`), and `signoff run signoff/neq_lane.toml` or `signoff/neq_top.toml` signs off one level.
 
 Build results go to `build/`. Documents: doc/interface.rst (ports and registers), doc/plan.rst (the implementation
 plan, floorplan and clocking), doc/network.rst (channel model, training, bit error rates), doc/design_review.rst
