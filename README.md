@@ -30,7 +30,8 @@ Release run 14's own checks passed 17 of 19. RC correlation failed at both level
 second exit criterion is not met**: RC correlation stays open in `signoff/pending`, with the attempts listed under
 *Release 1.1*.
 
-Figures in this README come from release run 14 unless a line names another run. ECO run 1 (`runs/eco-1.rst`,
+Figures in this README come from release run 14 unless a line names another run. The commits after `134fb9e` change
+only documents and records under `runs/`, which no stage reads. ECO run 1 (`runs/eco-1.rst`,
 commits `e21ce93` and `d5b381d` in a working checkout) gave the same figures before it.
 
 Earlier releases: release 1.1 (commit `098344d`, release run 13) and release 1.0 (commit `7eaa2c5`, release run
