@@ -415,7 +415,9 @@ Full scan covers both levels in 19 chains, each within one clock domain and none
 stage. In the shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 10 ns, with the tester driving
 and strobing the scan ports 4 ns from the clock. ``scan_en`` also enables all clock gates. ``scan_mode`` holds the
 SRAM enables low, so shifting never reaches the SRAMs, and opens the gates through which the lanes' chains reach
-``scan_out[15:0]``. In the functional mode, with ``scan_mode`` at 0, ``scan_out[15:0]`` is 0.
+``scan_out[15:0]``. After shifting, ``scan_mode`` stays 1 until both resets have taken hold (see *Resets* in the
+interface specification), since the shifted state could otherwise write SRAM rows in the cycles before the reset.
+In the functional mode, with ``scan_mode`` at 0, ``scan_out[15:0]`` is 0.
 
 .. list-table::
    :header-rows: 1

@@ -130,8 +130,9 @@ Input and output budgets count from the mean clock arrival at the port registers
      - out
      - 32
      - 1.25 ns
-     - Read data in the data phase of a read. It is 0 in every other cycle, except the first ERROR cycle of a read
-       whose data phase meets a fabric reset, when it is undefined.
+     - Read data in the data phase of a read. It is 0 in every other cycle, both ERROR cycles of a read included,
+       except the first ERROR cycle of the read with its address phase at edge a+1 of a fabric reset (see
+       *Resets*), when it is undefined.
    * - ``scan_en``
      - in
      - 1
@@ -141,7 +142,8 @@ Input and output budgets count from the mean clock arrival at the port registers
      - in
      - 1
      -
-     - Test mode, 1 throughout test. It holds the SRAM enables low, so shifting never reaches the SRAMs.
+     - Test mode, 1 throughout test and until both resets have taken hold after it. It holds the SRAM enables
+       low, so shifting never reaches the SRAMs.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 19, 19
@@ -225,7 +227,8 @@ samples the first word of the head's period. With T the ``line_time`` of the wor
 check uses
 
 * d = (``map_start`` - T) mod 2^16,
-* s = words since the first word of the running period, saturating at 16, and 16 when no period runs.
+* s = the check word's index in the running period (0 for its first word), saturating at 16, and 16 when no
+  period runs.
 
 An entry transferred at the edge that accepts ``map_sync`` is therefore checked with T = 1.
 
@@ -388,9 +391,9 @@ is 0.
    * - data phase while the fabric domain's synchronized reset is asserted
      - The transfer is not performed, and EARLY is not set.
    * - CMD write while BUSY is 1
-     - Also while the automatic CONFIG is in flight.
+     - BUSY as it stands in the write's address phase. Also while the automatic CONFIG is in flight.
    * - CMD write while LINE_RST is 1
-     -
+     - LINE_RST as it stands in the write's address phase.
    * - CMD write whose address phase falls in the data phase of a CMD write that issues a command
      - BUSY is set only at the end of that data phase, so back-to-back CMD writes are refused this way.
 
@@ -444,7 +447,8 @@ Register map
      - WDATA0 to WDATA3
      - RW
      - 0
-     - Row staging. WDATAk holds row bits 32k+31:32k. Row bits 127:126 are always written as 0.
+     - Row staging. WDATAk holds row bits 32k+31:32k. Row bits 127:126 are always written as 0, and WDATA3
+       bits 31:30 read back as written.
 
 The GEAR reset values are the generated constants ``GEAR_EARLY_DEFAULT``, ``GEAR_LATE_DEFAULT``,
 ``GEAR_DD_DEFAULT`` and ``LATE_START_DEFAULT`` (3, 4, 6 and 160). Gears range from 0 to 15.
@@ -749,7 +753,9 @@ Requests that meet
        Otherwise the later one wins, in an order that is free as seen from software.
    * - LOCK and a burst of that ONU
      - A burst running when LOCK executes is not written back. A burst starting while the ONU is locked starts
-       from the defaults and is not written back, even if SET_VALID executes before it ends.
+       from the defaults and is not written back, even if SET_VALID executes before it ends. A write-back
+       decided before LOCK executes ends before any row command issued after LOCK completes reaches the SRAMs,
+       so rows written after LOCK are never overwritten.
    * - CONFIG and a running burst
      - The gears change for the words after execution, and which word is first is free. The seed applies from the
        next burst.
