@@ -208,7 +208,7 @@ Transfer and queue
 An entry is transferred at an edge where ``map_valid`` and ``map_ready`` are both 1. The queue holds 4 entries,
 the head included. ``map_ready`` is a register. After edge e it is 1 when all of these hold:
 
-* the line domain is out of reset at edge e,
+* the line domain is out of reset at edges e and e+1,
 * a ``map_sync`` has been accepted at edge e or earlier since the line reset,
 * a CONFIG command has arrived in the line domain since the line reset,
 * fewer than 4 entries are queued after edge e, counting a transfer and a period start at that edge.
@@ -469,7 +469,8 @@ The GEAR reset values are the generated constants ``GEAR_EARLY_DEFAULT``, ``GEAR
      - DROPPED
      - W1C
      - A pending command was dropped by a line reset. Its outcome is unknown, because a lane may have carried it
-       out just before the reset. Reset value 0.
+       out just before the reset. A command whose result is seen in the cycle in which the fabric domain first
+       sees the line domain not ready completes instead, without DROPPED. Reset value 0.
    * - 2
      - EARLY
      - W1C
@@ -603,9 +604,10 @@ sampled high again (r >= a+2).
 
 Each reset passes two synchronizer stages. The line domain's reset also passes a counter that holds it for 16
 cycles after the synchronizer releases it, which adds one edge at its start. Even at the shortest pulse it spans 17
-line edges (16.4 ns), more than six fabric cycles, so the fabric domain always sees it. After edge a+3 of a line
-reset ``sym_valid``, ``sym_first``, ``sym_train`` and ``map_ready`` are 0, and at every edge from a+3 to r+17 the
-lanes load the default weights.
+line edges (16.4 ns), more than six fabric cycles, so the fabric domain always sees it. After edge a+2 of a line
+reset ``map_ready`` is 0, so that no entry is transferred at an edge at which the line registers are held in reset.
+After edge a+3 ``sym_valid``, ``sym_first`` and ``sym_train`` are 0, and at every edge from a+3 to r+17 the lanes
+load the default weights.
 
 In the fabric domain a transfer with its address phase at edge a or earlier gets its normal response. A register
 that it writes is then cleared by the reset, and a command that it issues may or may not be carried out. A transfer

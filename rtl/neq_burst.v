@@ -1,6 +1,7 @@
 module neq_burst (
     input  wire         line_clk,
     input  wire         line_rst_n,
+    input  wire         line_released,
 
     input  wire         map_valid,
     output reg          map_ready,
@@ -162,7 +163,9 @@ module neq_burst (
             period_start <= fire & ~map_sync;
             drop_pending <= drop & ~map_sync;
             sync_seen <= sync_known;
-            map_ready <= line_configured & sync_known & ~full_next;
+            // the reset synchronizer's output falls one edge before the line registers are held in
+            // reset, so no entry is transferred at an edge that resets the queue
+            map_ready <= line_released & line_configured & sync_known & ~full_next;
         end
     end
 

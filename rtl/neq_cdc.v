@@ -146,7 +146,9 @@ module neq_cdc (
         busy <= 1'b0;
       end
 
-      if (busy && !line_up) begin
+      // a result seen in the cycle in which the line domain is first seen not ready completes the
+      // command, so that DROPPED and a change of RDATA never come together
+      if (busy && !line_up && !complete) begin
         dropped <= 1'b1;
       end else if (fab_dropped_clear) begin
         dropped <= 1'b0;

@@ -3,10 +3,10 @@ module neq_rst_sync #(
 ) (
   input  wire clk,
   input  wire rst_n_in,
-  output wire rst_n
+  output wire rst_n,
+  // the synchronizer's output, which falls one edge before a stretched reset takes hold
+  output wire released
 );
-
-  wire released;
 
   neq_sync u_pad_sync (
     .clk (clk),

@@ -40,7 +40,11 @@ module neq_top (
 
     // reset synchronizers
     wire line_reset_n;
+    wire line_released;
     wire fab_reset_n;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire fab_released;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // the line reset is stretched so that the fabric side, on its slower clock, always sees it
     neq_rst_sync #(
@@ -48,13 +52,15 @@ module neq_top (
     ) u_line_reset (
         .clk      (line_clk),
         .rst_n_in (line_rst_n),
-        .rst_n    (line_reset_n)
+        .rst_n    (line_reset_n),
+        .released (line_released)
     );
 
     neq_rst_sync u_fab_reset (
         .clk      (fab_clk),
         .rst_n_in (fab_rst_n),
-        .rst_n    (fab_reset_n)
+        .rst_n    (fab_reset_n),
+        .released (fab_released)
     );
 
     // register port and command crossing
@@ -199,6 +205,7 @@ module neq_top (
     neq_burst u_burst (
         .line_clk         (line_clk),
         .line_rst_n       (line_reset_n),
+        .line_released    (line_released),
         .map_valid        (map_valid),
         .map_ready        (map_ready),
         .map_onu          (map_onu),
