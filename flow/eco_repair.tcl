@@ -35,8 +35,8 @@ regexp -line {^SS_setup_wns_ps (\S+)$} $base_text -> base_setup
 set hold_margin [expr {min([dict get $plan fix_hold_margin], $base_hold)}]
 set setup_margin [expr {min($drt_setup_margin, $base_setup)}]
 puts [format "repair margins: hold %.1f ps, setup %.1f ps" $hold_margin $setup_margin]
-repair_timing -hold -hold_margin [expr {$hold_margin / 1000.0}] -setup_margin [expr {$setup_margin / 1000.0}]
-repair_timing -setup -setup_margin [expr {$setup_margin / 1000.0}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin
 foreach instance [$block getInsts] {
     set name [$instance getName]
     if {[dict exists $before $name]} {
