@@ -1,8 +1,8 @@
-# The top's functional ECO on release 1.1 (flow/base.mk). The changed RTL is synthesised with the
+# The top's functional ECO on release 1.2 (flow/base.mk). The changed RTL is synthesised with the
 # base's own script and settings, the registers whose next state changed take their new cones in
 # the base's routed top, and only the nets that the patch changed are routed, every other wire
 # held. The lane is the base's, unchanged: the ECO's folder links to it.
-ECO_NAME = eco1
+ECO_NAME = eco2
 ECO = $(BUILD)/$(ECO_NAME)
 ECO_TOP = $(ECO)/neq_top
 ECO_LANE = $(ECO)/neq_lane
@@ -19,7 +19,7 @@ $(ECO_NAME)-synth: $(ECO_TOP)/synth.v
 
 $(ECO_LANE): $(STAMPS)/base-verified.sha
 	mkdir -p $(ECO_TOP)
-	ln -sfn ../base/build/neq_lane $(ECO_LANE)
+	ln -sfn ../base/build/$(BASE_ECO)/neq_lane $(ECO_LANE)
 
 $(eval $(call stamp,eco-synth,$(call design_files,neq_top) rtl/neq_coeffs.vh))
 $(ECO_TOP)/synth.v: $(STAMPS)/eco-synth.sha $(STAMPS)/base-verified.sha

@@ -1,13 +1,13 @@
 # No rule names a file of the build as a prerequisite, so the hand-off never starts a flow stage
 # again. The final files are hashed into stamps of the hand-off's own, and a missing one stops it.
 HANDOFF_DIR = $(BUILD)/handoff
-# The hand-off reads release 1.2's final files: the ECO's top and the base's lane, which the ECO's
-# folder links to. Each level's finish stamp lists the flow inputs of its last stage, with paths
-# relative to the checkout that ran it.
+# The hand-off reads release 1.3's final files: the ECO's top and release 1.1's lane, which the
+# ECO's folder links to. Each level's finish stamp lists the flow inputs of its last stage, with
+# paths relative to the checkout that ran it.
 HANDOFF_BUILD = $(ECO)
-handoff_finish_stamp_neq_lane = $(BASE_BUILD)/stamps/neq_lane-finish.sha
+handoff_finish_stamp_neq_lane = $(FIRST_BUILD)/stamps/neq_lane-finish.sha
 handoff_finish_stamp_neq_top = $(STAMPS)/eco-finish.sha
-handoff_inputs_root_neq_lane = $(BASE)
+handoff_inputs_root_neq_lane = $(BASE_BUILD)/base
 handoff_inputs_root_neq_top = .
 HANDOFF_STAMPS = $(HANDOFF_DIR)/stamps
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs

@@ -12,6 +12,7 @@ signoff:
 	+MAKE='$(MAKE)' ECO_LAYERS='$(ECO_LAYERS)' scripts/signoff_all.sh -o $(SIGNOFF_OUT) --threads $(THREADS) \
 	  -j $(SIGNOFF_CORES) --check-threads $(CHECK_THREADS) --lane $(ECO_LANE) --top $(ECO_TOP) \
 	  --eco $(ECO_NAME) --base-top $(BASE_TOP) \
+	  --stages-top $(STAGES_TOP) \
 	  $(if $(SIGNOFF_CHECKS_ONLY),--checks-only) $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run)
 
 # RC correlation: global route against the routed extraction, on the level's databases as they stand

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 usage() {
     echo "usage: scripts/signoff_all.sh [-o DIR] [--threads N] [-j CORES] [--check-threads N]"
-    echo "                              [--lane DIR] [--top DIR] [--eco NAME --base-top DIR]"
+    echo "                              [--lane DIR] [--top DIR] [--eco NAME --base-top DIR --stages-top DIR]"
     echo "                              [--checks-only] [--dry-run]"
 }
 
@@ -16,6 +16,7 @@ lane=build/neq_lane
 top=build/neq_top
 eco=""
 base_top=""
+stages_top=""
 checks_only=0
 dry_run=0
 while [[ $# -gt 0 ]]; do
@@ -28,6 +29,7 @@ while [[ $# -gt 0 ]]; do
         --top) top=$2; shift 2 ;;
         --eco) eco=$2; shift 2 ;;
         --base-top) base_top=$2; shift 2 ;;
+        --stages-top) stages_top=$2; shift 2 ;;
         --checks-only) checks_only=1; shift ;;
         --dry-run) dry_run=1; shift ;;
         *) usage; exit 2 ;;
@@ -141,7 +143,7 @@ check() {
 
 # The placement summary is written into the run's folder, beside links to each level's stage
 # summaries and views, so that the check only reads the level's own folder. An ECO's top has the
-# base's stages up to routing and its own final.
+# stages up to routing of the release that it and its base patch, and its own final.
 mirror() {
     local folder=$out/levels
     rm -rf "$folder"
@@ -150,7 +152,7 @@ mirror() {
         ln -s "$(realpath -m "$lane/$file")" "$folder/neq_lane/$file"
     done
     for file in place.odb {cts,grt,route}_summary.rpt; do
-        ln -s "$(realpath -m "${base_top:-$top}/$file")" "$folder/neq_top/$file"
+        ln -s "$(realpath -m "${stages_top:-$top}/$file")" "$folder/neq_top/$file"
     done
     ln -s "$(realpath -m "$top/final_summary.rpt")" "$folder/neq_top/final_summary.rpt"
 }
@@ -193,8 +195,8 @@ else
     } | tee "$summary"
 fi
 
-# An ECO release rebuilds its base, release 1.1, checks it against its recorded hashes, and patches
-# the base's top; the lane is the base's.
+# An ECO release rebuilds its base, checks it against its recorded hashes, and patches the base's
+# top; the lane is the base's.
 if [[ -n $eco ]] && ((!checks_only)); then
     section build
     stage kit              setup              build/kit/kit.tcl
@@ -282,13 +284,13 @@ check flat_SS_shift    '^(PASS|FAIL) flat timing SS shift' "$slack" flat SS shif
 check flat_FF_shift    '^(PASS|FAIL) flat timing FF shift' "$slack" flat FF shift flat_timing
 check flat_clock       '^(PASS|FAIL) flat clock SS' "$clock" flat SS func flat_clock
 check rc_lane          '^(PASS|FAIL)(:|$)' "$rc" correlation neq_lane "$lane"
-check rc_top           '^(PASS|FAIL)(:|$)' "$rc" correlation neq_top "${base_top:-$top}"
+check rc_top           '^(PASS|FAIL)(:|$)' "$rc" correlation neq_top "${stages_top:-$top}"
 check margins_lane     '^(PASS|FAIL) neq_lane stage margins' "$margin" margins neq_lane
 check margins_top      '^(PASS|FAIL) neq_top stage margins' "$margin" margins neq_top
 check slvt_lane        '^ *(PASS|FAIL) ' "$slvt" python3 scripts/slvt_share.py "$lane/final.v"
 check slvt_top         '^ *(PASS|FAIL) ' "$slvt" python3 scripts/slvt_share.py "$top/final.v"
 check floorplan_lane   '^(PASS|FAIL) ' "$plan" floorplan neq_lane "$lane"
-check floorplan_top    '^(PASS|FAIL) ' "$plan" floorplan neq_top "${base_top:-$top}"
+check floorplan_top    '^(PASS|FAIL) ' "$plan" floorplan neq_top "${stages_top:-$top}"
 
 ((dry_run)) && exit 0
 printf '\n%s\n' "$((count - failures)) of $count passed, $failures failed, in $SECONDS s" | tee -a "$summary"

@@ -2,9 +2,9 @@ include = "signoff/neq_lane.limits.toml"
 design = "designs/neq_lane.json"
 
 [files]
-synth = "build/eco1/neq_lane/synth.v"
-odb = "build/eco1/neq_lane/final.odb"
-gds = "build/eco1/neq_lane/final.gds"
+synth = "build/eco2/neq_lane/synth.v"
+odb = "build/eco2/neq_lane/final.odb"
+gds = "build/eco2/neq_lane/final.gds"
 
 [[mode]]
 name = "func"

@@ -2,12 +2,12 @@ include = ["signoff/neq_top.limits.toml", "signoff/neq_top.bumps.toml"]
 design = "designs/neq_top.json"
 
 [files]
-synth = "build/eco1/neq_top/synth.v"
-odb = "build/eco1/neq_top/final.odb"
-gds = "build/eco1/neq_top/final.gds"
+synth = "build/eco2/neq_top/synth.v"
+odb = "build/eco2/neq_top/final.odb"
+gds = "build/eco2/neq_top/final.gds"
 
 [frozen]
-start = "build/base/build/neq_top/final.odb"
+start = "build/base/build/eco1/neq_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_12192_", "_12193_"]
 reason = "the functional ECO on release 1.1 removes the gates that no longer drive anything"
@@ -38,9 +38,9 @@ model = ["tb/fakeram_256x128.v"]
 
 [[macro]]
 name = "neq_lane"
-lef = "build/eco1/neq_lane/neq_lane.lef"
-gds = "build/eco1/neq_lane/final.gds"
-lib = { SS = "build/eco1/neq_lane/neq_lane_SS.lib", TT = "build/eco1/neq_lane/neq_lane_TT.lib", FF = "build/eco1/neq_lane/neq_lane_FF.lib" }
+lef = "build/eco2/neq_lane/neq_lane.lef"
+gds = "build/eco2/neq_lane/final.gds"
+lib = { SS = "build/eco2/neq_lane/neq_lane_SS.lib", TT = "build/eco2/neq_lane/neq_lane_TT.lib", FF = "build/eco2/neq_lane/neq_lane_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
