@@ -493,9 +493,9 @@ views of the lane, which a flat analysis reads together with the top's.
        The clock inputs carry no such limit.
    * - ``neq_top_shift_SS.lib``, ``neq_top_shift_FF.lib``
      - Timing views of the shift mode at SS and FF, with both clocks at 10 ns and ``scan_mode`` at 1. The
-       shift constraints hold ``scan_en`` at 1, but these views leave it free, so that they give the setup and
-       hold of ``scan_en`` at the scan flip-flops and clock gates besides those of ``scan_in[18:0]``, and the
-       clock-to-output of ``scan_out[18:0]``. With ``scan_en`` free, the paths into the data inputs of the scan
+       shift constraints hold ``scan_en`` at 1 at the scan flip-flops' SE pins, but these views leave it free,
+       so that they give the setup and hold of ``scan_en`` at the scan flip-flops and clock gates besides those
+       of ``scan_in[18:0]``, and the clock-to-output of ``scan_out[18:0]``. With ``scan_en`` free, the paths into the data inputs of the scan
        flip-flops are timed at 10 ns as well, as in a capture cycle at the shift clock. The lanes enter by
        their own shift views of the same corner. Clock-tree paths, input transition and slew limits are as
        in the functional views.
@@ -511,6 +511,9 @@ views of the lane, which a flat analysis reads together with the top's.
    * - ``neq_top.func.sdc``, ``neq_top.shift.sdc``
      - Constraints of each mode on the final database, with propagated clocks, the port budgets referenced to the
        register nearest each clock's mean arrival, and the insertion of each clock at SS and FF stated at the end.
+       The shift constraints hold ``scan_en`` at 1 at the scan flip-flops' SE pins and not at the port, since a
+       timer passes no clock edge through a clock gate whose SE is a constant, so that every register behind a
+       gate keeps its shift-mode checks; the gates' SE and enable pins are timed.
    * - ``manifest.json``
      - Size and SHA-256 of each file, the database and flow inputs it came from, the commit and whether the
        checkout had local changes, the clock-tree paths of each view, the scan ports timed in the shift

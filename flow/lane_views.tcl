@@ -40,12 +40,8 @@ read_sdc $::env(SDC)
 rename set_driving_cell {}
 rename set_driving_cell_of_sta set_driving_cell
 
-# The shift constraints hold scan_en at 1, which would leave it without arcs, and OpenSTA passes no
-# edge through a clock gate whose SE is held at 1, so the registers behind the gates would lose theirs.
-# The shift view therefore leaves scan_en free, and its setup and hold at the scan flops and clock
-# gates are taken at the shift clock.
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
+    free_scan_enable
 }
 
 # Setup at the inputs is taken at the slew that the top may deliver, hold at none.

@@ -34,9 +34,8 @@ read_sdc $::env(SDC)
 rename set_driving_cell {}
 rename set_driving_cell_of_sta set_driving_cell
 
-# scan_en left free in the shift view, as in the lane's
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
+    free_scan_enable
 }
 
 # Setup at the inputs is taken at the slew that the chip may deliver, hold at none.

@@ -40,3 +40,12 @@ proc limit_view_inputs {path slew} {
     close $channel
     puts "slew limit of $slew ps on $limited inputs and buses"
 }
+
+# The shift constraints hold scan_en at 1 on the scan flops' SE pins. A shift view leaves it free,
+# so that it gives the setup and hold of scan_en at the scan flops and clock gates, taken at the
+# shift clock.
+proc free_scan_enable {} {
+    foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+        unset_case_analysis [get_pins [get_full_name $flop]/SE]
+    }
+}
