@@ -196,7 +196,7 @@ finish: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 
 # continuous integration: the set-up and the generated coefficients first, then four groups side
 # by side, each stopping at its first failure
-CI_FUNCTION = lock,design,bench,mutants
+CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_CORES = 5
 CI = $(BUILD)/ci
 
