@@ -68,7 +68,8 @@
       "+test=valid",
       "+test=power_on,line_alone,fabric_alone",
       "+test=line_first_line_last,line_first_fabric_last,fabric_first_line_last,fabric_first_fabric_last",
-      "+test=fabric_in_config,line_in_config"
+      "+test=fabric_in_config,line_in_config",
+      "+test=read_drop,map_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -44,6 +44,8 @@ OP_SIZE = 10
 OP_WRITE_RETRY = 11
 OP_WAIT_HOLD = 12
 OP_WATCH = 13
+OP_READ_OUTCOME = 14
+OP_TIMED_COMMAND = 15
 
 # watch flags
 WATCH_RISE = 1 << 12
@@ -69,6 +71,8 @@ class Case:
         self.ops = []
         self.commands = []
         self.reads = []
+        self.outcomes = []
+        self.timed = set()
         self.held = []
         self.fab_seed = 0x7FFFFFFF
         self.fab_gear = coefficients.gear_register()
@@ -294,6 +298,13 @@ class Case:
             raise ValueError("%s: %d entries dropped, planned %d" % (self.name, len(late.drops), self.drops))
         for index, command in self.reads:
             self._fill_read(index, command.result)
+        for index, kept, command in self.outcomes:
+            if not isinstance(kept.result, int) or not isinstance(command.result, int):
+                raise ValueError("%s: read at op %d has no known result" % (self.name, index))
+            if kept.result == command.result:
+                raise ValueError("%s: read at op %d returns the value it may keep" % (self.name, index))
+            self.ops[index][3] = kept.result
+            self.ops[index][5] = command.result
         for before, after in self.unchanged:
             if before.result != after.result:
                 raise ValueError("%s: row read %s, then %s" % (self.name, before.result, after.result))
@@ -386,6 +397,7 @@ class Case:
             word |= record.map_valid << 322 | record.map_sync << 323 | record.reset_n << 324
             word |= record.hold << 325 | record.marker << 326
             word |= int(index == len(self.records) - 1) << 327 | record.early << 328
+            word |= int(index in self.timed) << 329
             stim_lines.append("%084x" % word)
 
             care_lanes = model.care_lanes[index] if model.expect_valid[index] else np.zeros(8, bool)
@@ -1126,11 +1138,93 @@ def run_line_in_config(coefficients):
     return traffic_after(case, hold + 30)
 
 
+# line resets against a register read and against map transfers
+
+KEPT_ONU = 21
+READ_ONU = 22
+READ_LANE = 5
+READ_MACRO = 1
+READ_ROW = 2
+# the line reset starts from one line cycle before the read's data phase ends to eight after it,
+# in steps of a third of a line cycle, given in twelfths
+DROP_SPACINGS = range(-12, 97, 4)
+
+
+def run_read_drop(coefficients):
+    """READ_ROW and READ_STATUS met by a three-cycle line reset at spacings across the acknowledge"""
+    case = Case("read_drop", coefficients, 920)
+    hold = case.power_up()
+    row_value = 0x1234_5678_0ABC_DEF0_2468_ACE0_1357_9BDF
+    case.command(hold + 20, nm.OP_WRITE_ROW, lane=READ_LANE, macro=READ_MACRO, onu=READ_ONU, row=READ_ROW,
+                 wdata=row_value)
+    hold += COMMAND_WINDOW
+    trial = 0
+    for spacing in DROP_SPACINGS:
+        for opcode in (nm.OP_READ_ROW, nm.OP_READ_STATUS):
+            kept = case.command(hold + 1, nm.OP_READ_STATUS, onu=KEPT_ONU)
+
+            # A late entry raises the dropped-entry count, so that the status word read next
+            # differs from the one in RDATA. Four entries that start far ahead then fill the
+            # queue, which keeps map_ready at 0 until the line reset.
+            late = hold + COMMAND_WINDOW + 3
+            case.entry(late, 30, start=case.time_of(late) + 2, preamble=24)
+            for n in range(4):
+                case.entry(late + 1 + n, 40 + n, start=case.time_of(late) + 8000 + 100 * n, preamble=32)
+            case.drops += 1
+            case.write(ADDR_STATUS, STATUS_DROPPED)
+            case.read(ADDR_STATUS, 0, 0xF)
+
+            # The bench holds the timed record until the CMD write, then starts the reset at the
+            # given spacing after the write's data phase. The write waits until the lanes are past
+            # the cancel period's changeover, which would hold off a READ_ROW.
+            timed = late + 32
+            case.timed.add(timed)
+            slice_ = trial // 2 % 4
+            field = opcode | READ_LANE << 4 | READ_MACRO << 7 | READ_ONU << 8 | READ_ROW << 14 | slice_ << 16
+            read = nm.Command(opcode, timed, timed, READ_LANE, READ_MACRO, READ_ONU, READ_ROW, slice_)
+            case.commands.append(read)
+            case.op(OP_TIMED_COMMAND, ADDR_CMD, field, arg=spacing)
+            hold = case.line_reset(timed + 1, 3)
+            case.recover(hold)
+            case.outcomes.append((case.op(OP_READ_OUTCOME, opcode, trial), kept, read))
+            trial += 1
+    case.idle(hold + 40 - case.now)
+    return case
+
+
+def run_map_reset(coefficients):
+    """map_valid held high through line resets while map_sync gives the queue room"""
+    case = Case("map_reset", coefficients, 921)
+    hold = case.power_up()
+
+    # The queue is full until map_sync, which discards it. With map_sync from one record before
+    # the reset on, the queue still has room at edge a+2, so map_ready must fall with the reset
+    # itself. The three-cycle reset puts edge a+3 on the first cycle of the hold record, in which
+    # the bench offers an entry.
+    for offset, length in ((-2, 5), (-1, 5), (0, 5), (1, 5), (2, 5), (1, 3)):
+        first = hold + 20
+        reset = first + 12
+        sync = reset + offset
+        for index in range(first, reset + length):
+            base = case.sync if index < sync else sync
+            case.entry(index, 1 + index % 60, start=index - base + 2000, preamble=32)
+        case.map_sync(sync)
+        hold = case.line_reset(reset, length)
+        case.recover(hold)
+
+    c = hold + 20
+    case.entry(c, 9, c + 20, 32)
+    case.entry(c + 10, 0, c + 200, 0)
+    case.idle(c + 260 - case.now)
+    return case
+
+
 RESET_RUNS = [run_power_on, run_line_alone, run_fabric_alone, run_line_first_line_last,
               run_line_first_fabric_last, run_fabric_first_line_last, run_fabric_first_fabric_last,
               run_fabric_in_config, run_line_in_config]
 
 RUNS = [run_workload, run_map, run_sync, run_ahb, run_reset_command, run_changeover, run_valid] + RESET_RUNS
+RUNS += [run_read_drop, run_map_reset]
 
 
 def main():

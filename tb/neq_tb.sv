@@ -2,7 +2,7 @@
 
 module neq_tb;
 
-  localparam integer MAX_RECORDS = 8192;
+  localparam integer MAX_RECORDS = 16384;
   localparam integer MAX_OPS = 1024;
   localparam integer STIM_BITS = 336;
   localparam integer EXPECT_BITS = 304;
@@ -28,6 +28,8 @@ module neq_tb;
   localparam [7:0] OP_WRITE_RETRY = 11;
   localparam [7:0] OP_WAIT_HOLD = 12;
   localparam [7:0] OP_WATCH = 13;
+  localparam [7:0] OP_READ_OUTCOME = 14;
+  localparam [7:0] OP_TIMED_COMMAND = 15;
 
   // ports
   logic line_clk = 1'b0;
@@ -117,6 +119,9 @@ module neq_tb;
   bit advance = 1'b0;
   bit in_hold = 1'b0;
   integer hold_cycles = 0;
+  bit in_timed = 1'b0;
+  integer timed_cycles = 0;
+  real timed_edge = -1.0;
   integer hold_syncs = 0;
   integer reset_records = 0;
   integer hold_reset_records = 0;
@@ -132,6 +137,13 @@ module neq_tb;
   real issue_time = -1.0;
   logic line_reset_seen = 1'b0;
   logic fab_reset_seen = 1'b0;
+  real line_reset_time = -1.0;
+  real command_time = -1.0;
+
+  // line reset edges as the bench drives them, counted from edge a and from edge r
+  bit line_low = 1'b0;
+  integer low_edges = 0;
+  integer high_edges = 1000;
 
   // figures
   longint marker_edge = -1;
@@ -148,6 +160,12 @@ module neq_tb;
   bit data_phase = 1'b0;
   bit error_first = 1'b0;
   integer transfers = 0;
+
+  // reads met by a line reset
+  integer reads_done = 0;
+  integer reads_dropped = 0;
+  real spacing_min = 0.0;
+  real spacing_max = 0.0;
 
   task automatic fail(input string reason);
     failures++;
@@ -230,6 +248,18 @@ module neq_tb;
     load_case("valid");
   endtask
 
+  // READ_ROW and READ_STATUS met by a three-cycle line reset at spacings across the lane's
+  // acknowledge; RDATA keeps its value when DROPPED is set and takes the result otherwise
+  task automatic run_read_drop();
+    load_case("read_drop");
+  endtask
+
+  // map_valid held high through line resets, with map_sync giving the queue room up to the edge
+  // at which the reset takes hold
+  task automatic run_map_reset();
+    load_case("map_reset");
+  endtask
+
   // one reset order each, in mid-traffic: STATUS read in every fabric cycle through the automatic
   // config, a register access and a map offer in the first cycle out of reset, the cycle at which
   // map_ready rises, and the seed and gear that later bursts train with
@@ -286,6 +316,8 @@ module neq_tb;
         "reset_command": run_reset_command();
         "changeover": run_changeover();
         "valid": run_valid();
+        "read_drop": run_read_drop();
+        "map_reset": run_map_reset();
         "power_on", "line_alone", "fabric_alone", "line_first_line_last", "line_first_fabric_last",
         "fabric_first_line_last", "fabric_first_fabric_last", "fabric_in_config", "line_in_config":
           run_reset(test_name);
@@ -308,17 +340,25 @@ module neq_tb;
     in_hold = 1'b0;
     hold_cycles = 0;
     hold_syncs = 0;
+    in_timed = 1'b0;
+    timed_edge = -1.0;
     reset_records = 0;
     op_index = 0;
     fab_done = 1'b0;
     case_edges = 0;
     rise_time = -1.0;
     issue_time = -1.0;
+    reads_done = 0;
+    reads_dropped = 0;
     @(posedge line_clk);
     started = 1'b1;
     wait (line_done && fab_done);
     started = 1'b0;
     repeat (4) @(posedge line_clk);
+    if (reads_done + reads_dropped > 0) begin
+      $display("case %s: %0d reads completed and %0d dropped, resets %0.2f to %0.2f line cycles after the CMD write",
+               test_name, reads_done, reads_dropped, spacing_min, spacing_max);
+    end
     if (case_failures == 0) begin
       $display("case %s passed", test_name);
     end else begin
@@ -365,6 +405,9 @@ module neq_tb;
     if (line_rst_n === 1'b1 && line_reset_seen === 1'b0) begin
       line_release_time = $realtime;
     end
+    if (line_rst_n === 1'b0 && line_reset_seen === 1'b1) begin
+      line_reset_time = $realtime;
+    end
     line_reset_seen = line_rst_n;
     line_edge_time = $realtime;
   end
@@ -382,6 +425,7 @@ module neq_tb;
     if (started && !line_done) begin
       check_outputs();
       drive_record();
+      check_map_reset();
     end
   end
 
@@ -393,6 +437,7 @@ module neq_tb;
         rec <= rec + 1;
       end
       in_hold <= 1'b0;
+      in_timed <= 1'b0;
     end
   end
 
@@ -434,6 +479,36 @@ module neq_tb;
     end
   endtask
 
+  // No map entry may be transferred at edges a+3 to r+17 of a line reset, while the line
+  // registers are held in reset. The check sees line_rst_n, map_valid and map_ready as the next
+  // edge samples them.
+  task automatic check_map_reset();
+    bit held;
+    if (line_rst_n !== 1'b1) begin
+      if (!line_low) begin
+        low_edges = 0;
+      end
+      line_low = 1'b1;
+      held = low_edges >= 3;
+      if (held && map_valid === 1'b1 && map_ready === 1'b1) begin
+        fail($sformatf("map entry transferred at edge a+%0d of a line reset", low_edges));
+      end
+      low_edges++;
+    end else begin
+      if (line_low) begin
+        high_edges = 0;
+      end
+      line_low = 1'b0;
+      held = low_edges + high_edges >= 3 && high_edges <= 17;
+      if (held && map_valid === 1'b1 && map_ready === 1'b1) begin
+        fail($sformatf("map entry transferred at edge r+%0d of a line reset", high_edges));
+      end
+      if (high_edges <= 17) begin
+        high_edges++;
+      end
+    end
+  endtask
+
   task automatic drive_record();
     logic [STIM_BITS-1:0] s;
     s = stim[rec];
@@ -450,6 +525,8 @@ module neq_tb;
     end
     if (s[325]) begin
       drive_hold();
+    end else if (s[329]) begin
+      drive_timed();
     end else begin
       map_valid = s[322];
       map_sync = s[323];
@@ -507,6 +584,27 @@ module neq_tb;
     hold_cycles++;
     if (hold_cycles > HOLD_LIMIT) begin
       fail("map_ready never rose after a line reset");
+      stop_case();
+    end
+  endtask
+
+  // A timed record is held until a timed CMD write has set the edge that samples the next record.
+  task automatic drive_timed();
+    logic [STIM_BITS-1:0] s;
+    s = stim[rec];
+    if (!in_timed) begin
+      in_timed = 1'b1;
+      timed_cycles = 0;
+    end
+    map_valid = s[322];
+    map_sync = s[323];
+    advance = timed_edge > 0.0 && $realtime + 1.75 * line_period >= timed_edge;
+    if (advance) begin
+      timed_edge = -1.0;
+    end
+    timed_cycles++;
+    if (timed_cycles > HOLD_LIMIT) begin
+      fail("no timed CMD write for a timed record");
       stop_case();
     end
   endtask
@@ -575,6 +673,73 @@ module neq_tb;
     rdata = ahb_hrdata;
     error = ahb_hresp === 1'b1;
     transfers++;
+
+    // the data phase ends at the next fabric edge
+    if (write && addr == 12'h010) begin
+      command_time = $realtime + FAB_PERIOD / 2.0;
+    end
+  endtask
+
+  // CMD write whose data phase ends the given number of twelfths of a line cycle before the edge
+  // that samples the record after the timed one. A transfer started at this fabric cycle ends its
+  // data phase 2.5 fabric cycles later, and the write waits for the cycle that puts that edge
+  // within 1/16 of a line cycle of a line clock edge.
+  task automatic timed_command(input logic [31:0] field, input integer twelfths);
+    real ahead;
+    real edges;
+    logic [31:0] rdata;
+    bit error;
+    @(negedge fab_clk);
+    while (!in_timed && !line_done) begin
+      @(negedge fab_clk);
+    end
+    forever begin
+      ahead = $realtime + 2.5 * FAB_PERIOD + twelfths * line_period / 12.0 - line_edge_time;
+      edges = ahead / line_period;
+      if (edges > 3.0 && edges - $floor(edges + 0.5) < 0.0625 && $floor(edges + 0.5) - edges < 0.0625) begin
+        break;
+      end
+      @(negedge fab_clk);
+    end
+    timed_edge = line_edge_time + $floor(edges + 0.5) * line_period;
+    ahb_transfer(12'h010, 1'b1, field, 3'd2, rdata, error);
+    if (error) begin
+      fail($sformatf("timed CMD write %h refused", field));
+    end
+  endtask
+
+  // STATUS and RDATA after a read that a line reset may have dropped: either DROPPED is 0 and
+  // RDATA holds the read's result, or DROPPED is 1 and RDATA holds what it held before the read
+  task automatic read_outcome(input integer trial, input logic [3:0] opcode, input logic [31:0] kept,
+                              input logic [31:0] result);
+    logic [31:0] status;
+    logic [31:0] rdata;
+    bit error;
+    real spacing;
+    string name;
+    name = opcode == 4'd2 ? "READ_ROW" : "READ_STATUS";
+    spacing = (line_reset_time - command_time) / line_period;
+    if (reads_done + reads_dropped == 0 || spacing < spacing_min) begin
+      spacing_min = spacing;
+    end
+    if (reads_done + reads_dropped == 0 || spacing > spacing_max) begin
+      spacing_max = spacing;
+    end
+    ahb_transfer(12'h004, 1'b0, 32'h0, 3'd2, status, error);
+    if (error || status[3:0] & 4'b1101) begin
+      fail($sformatf("trial %0d %s: STATUS %h after the line reset", trial, name, status));
+      return;
+    end
+    ahb_transfer(12'h014, 1'b0, 32'h0, 3'd2, rdata, error);
+    if (status[1]) begin
+      reads_dropped++;
+    end else begin
+      reads_done++;
+    end
+    if (error || rdata !== (status[1] ? kept : result)) begin
+      fail($sformatf("trial %0d %s, reset %0.2f line cycles after the CMD write: DROPPED %0d and RDATA %h, expected %h",
+                     trial, name, spacing, status[1], rdata, status[1] ? kept : result));
+    end
   endtask
 
   // read of an erroring address with a write's address phase issued in the error's first cycle
@@ -843,6 +1008,12 @@ module neq_tb;
         end
         OP_WATCH: begin
           watch_status(wdata, expect_data, mask[3:0], arg);
+        end
+        OP_READ_OUTCOME: begin
+          read_outcome(wdata, addr[3:0], expect_data, arg);
+        end
+        OP_TIMED_COMMAND: begin
+          timed_command(wdata, arg);
         end
         default: begin
           fail($sformatf("unknown bench operation %0d", kind));
