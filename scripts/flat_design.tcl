@@ -106,10 +106,11 @@ if {$mode eq "shift"} {
     puts "shift: scan_en held at 1 on $scan_flops scan flops, $gates clock gates timed"
 }
 
-# every register and SRAM must see its clock
+# every register and SRAM must see its clock; a pin that no edge reaches reads an infinite arrival
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
-    if {![string is double -strict [get_property $pin arrival_max_rise]]} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
         lappend unclocked [get_full_name $pin]
     }
 }
