@@ -635,15 +635,19 @@ starts again from the stage before it.
 Functional ECO on a released top
 ================================
 
-Release 1.2 changes the top's function on release 1.1's routed top instead of building it again. ``make eco1``
-builds it from committed files in the steps below, with the lane of release 1.1 unchanged, and ``make signoff``
-runs them with sign-off and the own checks. The record of the first run is ``runs/eco-1.rst``.
+Releases 1.2 and 1.3 change the top's function on the previous release's routed top instead of building it
+again: release 1.2 patched release 1.1 with the scripts of commit ``134fb9e`` (its ``make eco1``), and release
+1.3 patches release 1.2. ``make eco2`` builds release 1.3 from committed files in the steps below, with the lane
+of release 1.1 unchanged, and ``make signoff`` runs them with sign-off and the own checks. The record of the first
+ECO run is ``runs/eco-1.rst``.
 
 Base
-  ``make base`` unpacks the sources of commit ``098344d`` from the repository's history into ``build/base/`` and
-  runs that commit's own make there at 8 threads, the thread count of its record. It then compares all 36 stage
-  results of both levels with ``runs/release-13.hashes`` and stops the build on any difference. The base's sources
-  are taken from the history and not kept in the tree, so a clone without history cannot build it.
+  ``make base`` unpacks the sources of commit ``134fb9e`` from the repository's history into ``build/base/`` and
+  runs that commit's own ``make eco1`` there at 8 threads, the thread count of its record. That make unpacks
+  commit ``098344d`` into ``build/base/build/base/``, builds release 1.1 with its own make, compares its 36 stage
+  results with that release's hashes, and patches its top as release 1.2. This make then compares release 1.2's
+  33 results with ``runs/release-14.hashes`` and stops the build on any difference. The bases' sources are taken
+  from the history and not kept in the tree, so a clone without history cannot build them.
 
 Patch
   The changed RTL is synthesised with the base's own script and settings. ``scripts/eco_cones.py`` then simulates
@@ -669,8 +673,10 @@ Route
   ``flow/eco_route.tcl`` routes only the nets without wires, which are the nets that the patch changed, in a
   session read from DEF with every other signal net held as a special net: path shapes, vias and the router's
   patches, each patch as a box of its own (``wire_patches`` in ``flow/route_repair.tcl``). The held route runs
-  to the end and frees the nets left in violation. The routes are copied back, and the round fails on a held
-  wire whose raw stream or shapes changed, on a router violation or on a net without wires.
+  to the end and frees the nets left in violation. If violations remain, the held signal nets that they name,
+  never a clock net or the trunk, lose their wires and are routed again with the round's nets in one more pass.
+  The routes are copied back, and the round fails on a held wire whose raw stream or shapes changed, on a router
+  violation or on a net without wires.
 
 Repair
   ``flow/eco_repair.tcl`` keeps every cell of the base as it is and repairs hold and then setup, with margins
@@ -680,7 +686,7 @@ Repair
 Finish
   ``flow/eco_finish.tcl`` writes the final database, DEF, netlist and SPEF, and compares the result with the
   base: cells added, removed, resized and moved, fill, nets new, removed and routed again, and wire by layer
-  (``final_eco1.rpt``), with a picture of the ECO's region. ``make eco1-gds-diff`` compares the final GDS with the
+  (``final_eco2.rpt``), with a picture of the ECO's region. ``make eco2-gds-diff`` compares the final GDS with the
   base's, layer by layer (``scripts/gds_diff.py``).
 
 Sign-off reads the resynthesised netlist as ``files.synth``, so its equivalence check proves the final netlist
@@ -688,10 +694,10 @@ against the changed RTL's synthesis, and its rtl check reads the changed RTL. It
 from the base's final top and keeps its ports, pins, pin order, outline, placement and clock tree. The gates that
 the patch removes are listed as exceptions.
 
-``make handoff`` writes the hand-off folders from the ECO's folder ``build/eco1/``: the top's final files of the
-ECO and the lane's of the base, to which ``build/eco1/neq_lane`` links. Each manifest checks the flow inputs that
-its level's last stage read against those on disk: the top's from the ECO's finish stamp in this checkout, the
-lane's from the base's finish stamp in ``build/base/``.
+``make handoff`` writes the hand-off folders from the ECO's folder ``build/eco2/``: the top's final files of the
+ECO and the lane's of release 1.1, to which ``build/eco2/neq_lane`` links. Each manifest checks the flow inputs
+that its level's last stage read against those on disk: the top's from the ECO's finish stamp in this checkout,
+the lane's from release 1.1's finish stamp in ``build/base/build/base/``.
 
 Repeatable builds
 =================

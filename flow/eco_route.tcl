@@ -34,35 +34,65 @@ if {[dict size $routed] == 0} {
     set channel [open $reports/${round}_drc.rpt w]
     close $channel
 } else {
-    write_def $reports/${round}_held.def
-    set channel [open $reports/${round}_held.txt w]
-    puts $channel [join $held \n]
-    close $channel
-    set ::env(HELD_DEF) $reports/${round}_held.def
-    set ::env(HELD_NETS) $reports/${round}_held.txt
-    set ::env(HELD_OUTPUT) $reports/${round}_held_route.odb
-    set ::env(HELD_DRC) $reports/${round}_drc.rpt
-    set ::env(HELD_CONGESTION) $reports/${round}_congestion.rpt
-    set ::env(HELD_END_ITERATION) ""
-    exec openroad -threads $::env(THREADS) -exit -no_init -log $reports/${round}_route.log \
-        flow/held_route.tcl > /dev/null 2>@ stderr
-    stage_time "held route"
+    # The held signal nets that the router names in a violation lose their wires and are routed
+    # again with the round's nets, in one more pass; clock nets and the trunk stay held.
+    set freed {}
+    for {set pass 1} {1} {incr pass} {
+        write_def $reports/${round}_held.def
+        set channel [open $reports/${round}_held.txt w]
+        puts $channel [join $held \n]
+        close $channel
+        set ::env(HELD_DEF) $reports/${round}_held.def
+        set ::env(HELD_NETS) $reports/${round}_held.txt
+        set ::env(HELD_OUTPUT) $reports/${round}_held_route.odb
+        set ::env(HELD_DRC) $reports/${round}_drc.rpt
+        set ::env(HELD_CONGESTION) $reports/${round}_congestion.rpt
+        set ::env(HELD_END_ITERATION) ""
+        set log $reports/${round}_route[expr {$pass > 1 ? $pass : ""}].log
+        exec openroad -threads $::env(THREADS) -exit -no_init -log $log flow/held_route.tcl > /dev/null 2>@ stderr
+        stage_time "held route"
 
-    # the round's wires back into the layout
-    set route_db [odb::dbDatabase_create]
-    odb::read_db $route_db $reports/${round}_held_route.odb
-    set skip [dict create]
-    foreach name $held {
-        dict set skip $name 1
+        # the round's wires back into the layout
+        set route_db [odb::dbDatabase_create]
+        odb::read_db $route_db $reports/${round}_held_route.odb
+        set skip [dict create]
+        foreach name $held {
+            dict set skip $name 1
+        }
+        copy_routes [[$route_db getChip] getBlock] $skip
+        odb::dbDatabase_destroy $route_db
+        set moved [lmap name $held {
+            expr {[wire_record [$block findNet $name]] eq $held_record($name) ? [continue] : $name}
+        }]
+        if {[llength $moved] > 0} {
+            error "[llength $moved] held nets changed: [lrange $moved 0 9]"
+        }
+
+        lassign [router_violations $reports/${round}_drc.rpt] violations names
+        if {$violations == 0 || $pass == 2} break
+        set more {}
+        foreach name $names {
+            set net [$block findNet $name]
+            if {![info exists held_record($name)] || [$net getSigType] ne "SIGNAL"
+                    || [$net getNonDefaultRule] ne "NULL"} continue
+            lappend more $name
+        }
+        if {[llength $more] == 0} break
+        foreach name [concat [dict keys $routed] $more] {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            dict set routed $name 1
+        }
+        set held [lmap name $held {expr {$name in $more ? [continue] : $name}}]
+        foreach name $more {
+            unset held_record($name)
+        }
+        lappend freed {*}$more
+        puts "$violations router violations: [llength $more] held nets named in them are routed again"
     }
-    copy_routes [[$route_db getChip] getBlock] $skip
-    odb::dbDatabase_destroy $route_db
-    set moved [lmap name $held {
-        expr {[wire_record [$block findNet $name]] eq $held_record($name) ? [continue] : $name}
-    }]
-    if {[llength $moved] > 0} {
-        error "[llength $moved] held nets changed: [lrange $moved 0 9]"
-    }
+    puts "held nets routed again: [llength $freed] [lsort $freed]"
 }
 lassign [router_violations $reports/${round}_drc.rpt] violations names
 puts "$violations router violations left, [llength $held] held nets unchanged"
