@@ -673,8 +673,9 @@ Route
   ``flow/eco_route.tcl`` routes only the nets without wires, which are the nets that the patch changed, in a
   session read from DEF with every other signal net held as a special net: path shapes, vias and the router's
   patches, each patch as a box of its own (``wire_patches`` in ``flow/route_repair.tcl``). The held route runs
-  to the end and frees the nets left in violation. If violations remain, the held signal nets that they name,
-  never a clock net or the trunk, lose their wires and are routed again with the round's nets in one more pass.
+  to the end and frees the nets left in violation. When a pass leaves violations, the held signal nets that they
+  name, never a clock net or the trunk, lose their wires and are routed again with the round's nets in the next
+  pass, up to three; the first two stop after 10 and 20 iterations, the last runs to the end.
   The routes are copied back, and the round fails on a held wire whose raw stream or shapes changed, on a router
   violation or on a net without wires.
 

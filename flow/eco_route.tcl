@@ -34,9 +34,13 @@ if {[dict size $routed] == 0} {
     set channel [open $reports/${round}_drc.rpt w]
     close $channel
 } else {
-    # The held signal nets that the router names in a violation lose their wires and are routed
-    # again with the round's nets, in one more pass; clock nets and the trunk stay held.
+    # After a pass that leaves violations, the held signal nets that the router names in them lose
+    # their wires and are routed again with the round's nets in the next pass; clock nets and the
+    # trunk stay held. The first two passes stop after a few iterations, as a route that the held
+    # wires block keeps its violations to the end (ECO 2's first route: 9 at the 15th iteration, 7
+    # after the 57th); the last runs to the end and frees the round's nets left in violation.
     set freed {}
+    set last_iterations {10 20 ""}
     for {set pass 1} {1} {incr pass} {
         write_def $reports/${round}_held.def
         set channel [open $reports/${round}_held.txt w]
@@ -47,7 +51,7 @@ if {[dict size $routed] == 0} {
         set ::env(HELD_OUTPUT) $reports/${round}_held_route.odb
         set ::env(HELD_DRC) $reports/${round}_drc.rpt
         set ::env(HELD_CONGESTION) $reports/${round}_congestion.rpt
-        set ::env(HELD_END_ITERATION) ""
+        set ::env(HELD_END_ITERATION) [lindex $last_iterations [expr {$pass - 1}]]
         set log $reports/${round}_route[expr {$pass > 1 ? $pass : ""}].log
         exec openroad -threads $::env(THREADS) -exit -no_init -log $log flow/held_route.tcl > /dev/null 2>@ stderr
         stage_time "held route"
@@ -69,7 +73,7 @@ if {[dict size $routed] == 0} {
         }
 
         lassign [router_violations $reports/${round}_drc.rpt] violations names
-        if {$violations == 0 || $pass == 2} break
+        if {$violations == 0 || $pass == [llength $last_iterations]} break
         set more {}
         foreach name $names {
             set net [$block findNet $name]
