@@ -81,7 +81,6 @@ if {[dict size $routed] == 0} {
                     || [$net getNonDefaultRule] ne "NULL"} continue
             lappend more $name
         }
-        if {[llength $more] == 0} break
         foreach name [concat [dict keys $routed] $more] {
             set net [$block findNet $name]
             if {[$net getWire] ne "NULL"} {
@@ -94,7 +93,7 @@ if {[dict size $routed] == 0} {
             unset held_record($name)
         }
         lappend freed {*}$more
-        puts "$violations router violations: [llength $more] held nets named in them are routed again"
+        puts "$violations router violations: [llength $more] held nets named in them are routed again, with the round's nets"
     }
     puts "held nets routed again: [llength $freed] [lsort $freed]"
 }
