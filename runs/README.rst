@@ -827,3 +827,21 @@ release 1.2).
      - 0
      -
      - release-14.rst
+   * - lane, release 1.3's shift constraints (working checkout, release 1.1's lane)
+     - sign-off
+     - +2.6
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     -
+     - release-15.rst
+   * - release run 15, top (``437dbbd``, release 1.3's ECO on release 1.2)
+     - ECO route
+     - -128.2
+     - -128.2
+     - -4.5 (FF)
+     -
+     - 3
+     -
+     - release-15.rst

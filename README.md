@@ -30,14 +30,67 @@ Release run 14's own checks passed 17 of 19. RC correlation failed at both level
 second exit criterion is not met**: RC correlation stays open in `signoff/pending`, with the attempts listed under
 *Release 1.1*.
 
-Figures in this README come from release run 14 unless a line names another run. The commits after `134fb9e` change
-only documents and records under `runs/`, which no stage reads. ECO run 1 (`runs/eco-1.rst`,
+Figures in this README come from release run 14 unless a line names another run. ECO run 1 (`runs/eco-1.rst`,
 commits `e21ce93` and `d5b381d` in a working checkout) gave the same figures before it.
+
+The commits after `134fb9e` prepare release 1.3 (below): they change the RTL, the shift constraints, the ECO flow
+and CI, and the interface specification describes the changed RTL. **Release 1.3 has no layout that passed
+sign-off**: its ECO on release 1.2 stopped at its route in release run 15 (`runs/release-15.rst`). Release 1.2's
+layout, which the hand-off delivers, still has the two defects that release 1.3 corrects; its hand-off is made
+with `make handoff` in a checkout of `134fb9e`, whose flow, constraints and documents belong to it; the
+documents in this tree describe release 1.3's RTL and constraints.
 
 Earlier releases: release 1.1 (commit `098344d`, release run 13) and release 1.0 (commit `7eaa2c5`, release run
 10) passed sign-off at both levels on one clean build. A clean rebuild of release 1.0's flow (commit `781c9d1`)
 failed the top's sign-off, and release run 11 (commit `a997996`) failed the top's sign-off on setup and slew after
 its ECO had routed the clock trunk again.
+
+## Release 1.3 (not laid out)
+
+Release 1.2 had two defects at its ports, and the cases that show them are the reason for changing the RTL after
+its freeze again (commit `a721c58`):
+
+- A read that a line reset dropped could still load RDATA. The lane's acknowledge and the line domain's ready
+  level cross in separate synchronizers, so the fabric side could see the result and the fall of ready at the
+  same edge, and it then set DROPPED and loaded RDATA together. A result seen in that cycle now completes the
+  command without DROPPED (`neq_cdc`), so a read either completes with its result in RDATA or is dropped with
+  RDATA unchanged (interface specification, STATUS bit DROPPED).
+- `map_ready` was cleared by the stretched line reset only, which acts at edge a+3, so an entry offered at edge
+  a+3 was taken by the edge that resets the queue. `map_ready` is now cleared from the line reset synchronizer's
+  output one edge earlier and is 0 after edge a+2 (*Resets*), so no entry is transferred while the line
+  registers are held in reset.
+
+Two bench cases cover them: `read_drop` sweeps a three-cycle line reset in thirds of a line cycle across READ_ROW
+and READ_STATUS (56 reads), and `map_reset` holds `map_valid` at 1 through six line resets, while a check in the
+bench fails any map transfer at edges a+3 to r+17 of every line reset in every case. On release 1.2's RTL
+`read_drop` failed 5 of its 28 dropped reads (DROPPED 1 with RDATA holding the read's result) and `map_reset`
+failed at edge a+3 of 5 resets; on this RTL both pass (`runs/release-15.rst`).
+
+Besides the RTL:
+
+- The ECO's repair step passes its margins in ps, the timer's unit, as every other stage does; it passed a
+  thousandth of them before (`flow/eco_repair.tcl`).
+- The shift constraints hold `scan_en` at 1 on the scan flip-flops' SE pins instead of the port. A clock gate
+  whose SE is a constant passes no clock edge in the timer, so with the constant at the port the lane's 1,008
+  registers behind its 10 gates and the top's 201 behind its 7 had no shift-mode check (counted on release 1.1's
+  final netlists, which this release keeps for the lane); sign-off's shift mode, the flat timing check and the
+  hand-off's shift constraints now time them, and the gates' SE and enable pins as well.
+- CI runs the coverage check with the bench and the mutants at both levels.
+- The ECO route, when a pass of its held route leaves violations, routes the held signal nets named in them again
+  with the ECO's nets in the next pass, up to three (`doc/flow.rst`, *Functional ECO on a released top*).
+
+Layout, as a functional ECO on release 1.2 (`make eco2`, `doc/flow.rst`): release run 15 rebuilt release 1.2
+equal to `runs/release-14.hashes` (33 of 33) and patched its top, 2 changed registers (`map_ready`,
+`u_cdc.dropped`), 25 cells added, 7 removed, 61 nets to route, largest reach 24.50 um. Its route round failed its
+gate: 3 router violations after two passes, and setup -128.2 ps at SS from `map_sync` to `map_ready` through the
+copied cone, whose cells keep the sizes of synthesis (release 1.2 reads +82.8 ps into `map_ready`), while the
+repair step may only add buffers. So the two RTL corrections, the repair margins and the shift constraints have not
+been signed off on a layout; the lane, which release 1.3 keeps unchanged, passed sign-off with the new shift
+constraints in a working checkout (SIGNOFF PASS, 28 checks; shift mode setup +5,294.8 ps at SS, hold +0.6 ps at FF),
+and sign-off's slack check passed on release 1.2's top with them (shift mode setup +4,833.6 ps at SS, hold +9.9 ps
+at FF; `runs/release-15.rst`). What is open for release 1.3: an ECO whose `map_ready` cone meets setup (the line reset
+synchronizer's output into the register's reset leg, off the `map_sync` path, or a repair that may size the ECO's
+own cells), a clean route of its nets, and then sign-off at both levels, the own checks and the hand-off.
 
 ## Release 1.2
 
@@ -50,9 +103,9 @@ register file's SEED and GEAR. The interface specification gives each reset orde
 *When both resets meet*). Nine new bench cases cover them; they pass on the changed RTL and fail on release 1.1's.
 
 The change is made on release 1.1's routed top, not by a new implementation, and the lane is release 1.1's
-(`doc/flow.rst`, *Functional ECO on a released top*). `make base` rebuilds commit `098344d` from the repository's
-history and stops unless all 36 stage results equal `runs/release-13.hashes`; it matched in both builds of release
-run 14. `make eco1` then patches the top. The ECO's footprint in release run 14 (`runs/release-14.rst`, the same
+(`doc/flow.rst`, *Functional ECO on a released top*). Commit `134fb9e`'s `make base` rebuilds commit `098344d` from
+the repository's history and stops unless all 36 stage results equal `runs/release-13.hashes`; its `make eco1` then
+patches the top. Release 1.3's base runs that commit's make again. The ECO's footprint in release run 14 (`runs/release-14.rst`, the same
 as ECO run 1's in `runs/eco-1.rst`, region pictured in `runs/eco-1-region.png`):
 
 - one register's next state changed (`u_cdc.resend`), and no register was added;
@@ -64,8 +117,7 @@ as ECO run 1's in `runs/eco-1.rst`, region pictured in `runs/eco-1-region.png`):
 - the repair round found nothing to repair; sign-off reads setup +11.8 ps at SS as in release 1.1 and hold +9.9 ps
   at FF (release 1.1: +10.1 ps), 308.74 mW against 308.6 mW.
 
-What stays open is release 1.1's list below: RC correlation at both levels and the lane's thin slack. The lost
-automatic CONFIG is no longer among the weaknesses.
+What stayed open was release 1.1's list below: RC correlation at both levels and the lane's thin slack.
 
 ## Release 1.1
 
@@ -200,7 +252,9 @@ views of both levels in both modes (`make handoff`), and these own checks: the E
 all 19 chains, the four-state check, the LMS loop, flat timing in both modes, flat insertion and skew, the stage
 margins of both levels, SLVT share, and the floorplan and scan targets.
 
-Open (rows in `signoff/pending`):
+Open: release 1.3's layout (*Release 1.3* above), so that the RTL corrections of commit `a721c58`, the ECO
+repair's margins and the top's shift-mode sign-off with the new constraints stand unproven on a layout; release
+1.2's delivered layout keeps the two port defects. Open in `signoff/pending`:
 
 - RC correlation at both levels: release run 14 read -8.18% and 2.20% at the lane
   (`u_outlayer.weight_segment[9].u_gate.u_icg/ENA`) and +30.56% and 3.98% at the top (`u_burst.take_entry[9]`),
@@ -219,14 +273,18 @@ which a change of one must follow in the other; one control mutant survives at t
 argued unreachable in `runs/mutants-1.rst` (the top's again for the changed RTL in `runs/release-14.rst`); setup
 repair on the routed top stops on a segmentation fault unless an estimate lies beneath the extraction, and
 repair's estimates of the nets it changes then miss the routed result by 40 to 80 ps; the lane's ECO rounds route
-all nets again, 16 to 20 minutes a round.
+all nets again, 16 to 20 minutes a round; the functional ECO copies the new synthesis's cells at their synthesis
+sizes and its repair may only add buffers, so a change on a critical path fails the route's gate (release run 15,
+-128.2 ps into `map_ready`).
 
 ### RTL freeze
 
 The RTL is frozen at commit `a9e1b87`, whose last change gates the lanes' scan outputs with `scan_mode` after the
 top's global route showed a 200 ps functional path to the north edge. From this commit on, an RTL change needs a
-reason from a report, a review or a failing test. The one change since, for release 1.2, is commit `1cd1de3`
-(`neq_cdc`, the automatic CONFIG after every order of resets), for the reason given under *Release 1.2*.
+reason from a report, a review or a failing test. Two changes followed, each for failing bench cases: commit
+`1cd1de3` for release 1.2 (`neq_cdc`, the automatic CONFIG after every order of resets, reason under *Release
+1.2*) and commit `a721c58` for release 1.3 (`neq_cdc`, a dropped read never loads RDATA; `neq_burst`, `neq_rst_sync`
+and `neq_top`, `map_ready` falls before the line reset takes hold; reason under *Release 1.3*).
 
 ## Using it
 
@@ -235,9 +293,9 @@ Icarus Verilog, Python 3 with numpy, the ASAP7 platform of OpenROAD-flow-scripts
 `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
     make ci                       # the test command: checks, testbench, placement of the lane, early sign-off
-    make signoff                  # everything from an empty build/: release 1.1 rebuilt, the ECO, both sign-offs, every own check
-    make base                     # release 1.1 from commit 098344d, checked against its recorded stage hashes
-    make eco1                     # the top's functional ECO on the base, and eco1-gds-diff for its GDS layers
+    make signoff                  # everything from an empty build/: releases 1.1 and 1.2 rebuilt, the ECO, both sign-offs, every own check
+    make base                     # release 1.2 by commit 134fb9e's own make (which rebuilds release 1.1 from 098344d), checked against its recorded stage hashes
+    make eco2                     # the top's functional ECO on release 1.2, and eco2-gds-diff for its GDS layers
     make handoff                  # the hand-off folder of each level under build/handoff/, from the final databases
     python3 model/train.py && python3 model/gen_rtl_coeffs.py   # retrain and regenerate the coefficients
 
