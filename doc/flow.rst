@@ -656,10 +656,22 @@ Patch
   whose function differs. Equal values are not a proof; sign-off's equivalence check proves the final netlist
   against the new synthesis. For each changed input it takes the new cone back to registers, ports, macro
   outputs and nets whose function the layout already has under the base netlist's name and driver, so that only
-  the part of the cone that is new is copied. ``flow/eco_patch.tcl`` finds each object by name in the routed
-  top, adds the cells, reconnects the changed inputs and removes the gates that then drive nothing, back to
-  registers, ports and macros. A register that the change adds is refused, since the script joins no new flop to
-  a scan chain or a clock leaf.
+  the part of the cone that is new is copied. The values of the layout's nets come from simulating the layout's
+  own netlist, since the base netlist of a second ECO is the first ECO's synthesis, in which the same names can
+  stand for other logic.
+
+  A register input whose new function is its old one ANDed or ORed with one signal that the layout already has,
+  in either polarity, keeps its cone instead and takes one gate (``AND2x2`` or ``OR2x2``, with an ``INVx1`` where
+  the signal is inverted). The gate goes either at the register's input or at an input of the layout's cell that
+  drives it, wherever the function comes out right, and ``flow/eco_patch.tcl`` takes the pin with the most setup
+  slack in the base's extraction. A copied cone has synthesis sizes, while the base's cone was sized by repair:
+  copied, ``map_ready``'s cone read -128.2 ps of SS setup after routing (``runs/release-15.rst``), and a gate at
+  its input -0.8 ps, where an ``OR2x2`` on the reset input of its last gate leaves the path as it was
+  (``runs/release-16.rst``).
+
+  ``flow/eco_patch.tcl`` finds each object by name in the routed top, adds the cells, reconnects the changed
+  inputs and removes the gates that then drive nothing, back to registers, ports and macros. A register that the
+  change adds is refused, since the script joins no new flop to a scan chain or a clock leaf.
 
 Placement
   Each new cell goes to the centre of its pins, found by relaxation when new cells drive each other, and from
@@ -681,8 +693,9 @@ Route
 
 Repair
   ``flow/eco_repair.tcl`` keeps every cell of the base as it is and repairs hold and then setup, with margins
-  capped at the base's own worst slack, so that no path that the base passed is touched. New buffers go into
-  the fill as in the patch, and a second route round routes their nets.
+  capped at the base's own worst slack, so that no path that the base passed is touched. Only the ECO's own
+  cells may be resized, and buffers go in at their pins or at the base's pins that drive them. New buffers and
+  resized cells go into the fill as in the patch, and a second route round routes their nets.
 
 Finish
   ``flow/eco_finish.tcl`` writes the final database, DEF, netlist and SPEF, and compares the result with the

@@ -27,11 +27,13 @@ $(ECO_TOP)/synth.v: $(STAMPS)/eco-synth.sha $(STAMPS)/base-verified.sha
 	cd $(BASE) && LEVEL=neq_top LEVEL_DIR=$(abspath $(ECO_TOP)) KIT=build/kit/kit.tcl \
 	  RTL_FILES="$(abspath $(call design_files,neq_top))" yosys -q -l $(abspath $(ECO_TOP))/synth.log -c flow/synth.tcl
 
-$(eval $(call stamp,eco-cones,scripts/eco_cones.py))
+# An endpoint whose change is one more term in its function takes one of these at its pin.
+ECO_GATE_CELLS = AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L INVx1_ASAP7_75t_L
+$(eval $(call stamp,eco-cones,scripts/eco_cones.py flow/eco.mk))
 $(ECO_PATCH).txt: $(STAMPS)/eco-cones.sha $(ECO_TOP)/synth.v $(KIT) | $(ECO_LANE)
 	$(PYTHON) scripts/eco_cones.py --old $(BASE_TOP)/synth.v --new $(ECO_TOP)/synth.v --top neq_top \
-	  --liberty $(call kit_list,kit_synth_libs) --lef $(ECO_LANE)/neq_lane.lef --layout $(BASE_TOP)/final.v \
-	  --out $@ > $(ECO_PATCH)_cones.log || { cat $(ECO_PATCH)_cones.log; rm -f $@; exit 1; }
+	  --liberty $(call kit_list,kit_libs(SS)) --lef $(ECO_LANE)/neq_lane.lef --layout $(BASE_TOP)/final.v \
+	  --gate-cells $(ECO_GATE_CELLS) --out $@ > $(ECO_PATCH)_cones.log || { cat $(ECO_PATCH)_cones.log; rm -f $@; exit 1; }
 	cat $(ECO_PATCH)_cones.log
 
 eco_stage_inputs = flow/$(1).tcl flow/eco_place.tcl flow/settings.tcl flow/stage_reports.tcl flow/neq_top/rc.tcl \

@@ -26,10 +26,12 @@ set entries [split [string trim [read $channel]] \n]
 close $channel
 set cells {}
 set endpoints {}
+set gate_options [dict create]
 foreach entry $entries {
     switch [lindex $entry 0] {
         endpoint { lappend endpoints [lrange $entry 1 end] }
         cell { lappend cells [lrange $entry 1 end] }
+        gate { dict lappend gate_options [lindex $entry 1] [lrange $entry 2 end] }
         new_register {
             error "the change adds register [lindex $entry 1], and this script joins no new flop to a chain or clock"
         }
@@ -39,7 +41,7 @@ foreach entry $entries {
         default { error "unknown patch entry: $entry" }
     }
 }
-if {[llength $endpoints] == 0} {
+if {[llength $endpoints] == 0 && [dict size $gate_options] == 0} {
     error "the patch in $::env(PATCH) changes no endpoint"
 }
 
@@ -59,7 +61,7 @@ proc leaf_net {reference} {
     global block prefix
     lassign $reference kind name pin
     switch $kind {
-        register - macro {
+        register - macro - pin {
             set instance [find_instance $name]
             if {$instance eq "NULL"} {
                 error "no instance $name in the layout"
@@ -142,6 +144,50 @@ foreach endpoint $endpoints {
     puts "endpoint $name/$pin moved from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to [$net getName]"
 }
 
+# Each gated endpoint takes the option whose pin has the most setup slack in the base. Its nets are
+# named apart from its cells, since SPEF names a net's nodes as NET:N and a reader takes a node of a
+# net named after a cell for that cell's pin.
+set gated {}
+foreach gate [dict keys $gate_options] {
+    set best {}
+    foreach option [dict get $gate_options $gate] {
+        lassign [lindex $option 0] kind name pin
+        set slack [get_property [get_pins [string map {[ \\[ ] \\]} $name]/$pin] slack_max]
+        puts [format "gate %s at %s/%s: setup slack %.1f ps" $gate $name $pin $slack]
+        if {$best eq {} || $slack > $best_slack} {
+            set best $option
+            set best_slack $slack
+        }
+    }
+    lassign $best target gate_cell inverter_cell term
+    set term_net [leaf_net $term]
+    if {[llength $inverter_cell] > 0} {
+        lassign $inverter_cell master_name input output
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $prefix${gate}inverter_]
+        [$inverter findITerm $input] connect $term_net
+        set term_net [leaf_net [list cone ${gate}term_ {}]]
+        [$inverter findITerm $output] connect $term_net
+        lappend added $inverter
+    }
+    lassign $gate_cell master_name first second output
+    lassign $target kind name pin
+    set iterm [[find_instance $name] findITerm $pin]
+    set old [$iterm getNet]
+    set instance [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $prefix$gate]
+    [$instance findITerm $first] connect $old
+    [$instance findITerm $second] connect $term_net
+    $iterm disconnect
+    set net [leaf_net [list cone ${gate}out_ {}]]
+    [$instance findITerm $output] connect $net
+    $iterm connect $net
+    lappend added $instance
+    foreach changed [list $old $term_net $net] {
+        dict set touched [$changed getName] $changed
+    }
+    lappend gated [format "%s %s at %s/%s, setup slack %.1f ps in the base" $prefix$gate $master_name $name $pin $best_slack]
+    puts "gate $prefix$gate at $name/$pin"
+}
+
 # Gates that drive nothing any more go, back to registers, ports and macros. A net that keeps other
 # loads has lost a pin and is routed again.
 set removed {}
@@ -205,6 +251,9 @@ set reach [farthest_load $added]
 set channel [open $reports/${prefix}_patch.rpt w]
 foreach instance $added {
     puts $channel "added [$instance getName] [[$instance getMaster] getName] at [lmap v [$instance getLocation] {format %.3f [expr {$v / double($dbu)}]}]"
+}
+foreach entry $gated {
+    puts $channel "gated $entry"
 }
 foreach entry $removed {
     puts $channel "removed [join $entry]"

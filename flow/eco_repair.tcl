@@ -20,12 +20,17 @@ set_dont_use $kit_dont_use
 source $rc_script
 set block [ord::get_db_block]
 
-# The base's cells are kept as they are, so repair can only add buffers. Its margins stop at the
-# base's own worst slack, so that no path that the base signed off is touched.
+# The base's cells are kept as they are, and only the ECO's own cells may be resized or buffered
+# at their pins. The margins stop at the base's own worst slack, so that no path that the base
+# signed off is touched.
 set before [dict create]
+set masters [dict create]
 foreach instance [$block getInsts] {
     dict set before [$instance getName] [$instance isDoNotTouch]
-    $instance setDoNotTouch 1
+    dict set masters [$instance getName] [[$instance getMaster] getName]
+    if {![string match $prefix* [$instance getName]]} {
+        $instance setDoNotTouch 1
+    }
 }
 set base_summary [open $reports/base_summary.rpt]
 set base_text [read $base_summary]
@@ -44,15 +49,25 @@ foreach instance [$block getInsts] {
     }
 }
 
-# new buffers into the fill next to their pins, their nets to be routed again
+# New buffers, and the ECO's cells that repair resized, go into the fill next to their pins, and
+# their nets are routed again.
 set added [lmap instance [$block getInsts] {
     expr {[dict exists $before [$instance getName]] ? [continue] : $instance}
 }]
+set resized [lmap instance [$block getInsts] {
+    set name [$instance getName]
+    expr {[dict exists $masters $name] && [dict get $masters $name] ne [[$instance getMaster] getName] ?
+          $instance : [continue]}
+}]
 set fill_removed 0
-if {[llength $added] > 0} {
+set moved [concat $added $resized]
+if {[llength $moved] > 0} {
+    foreach instance $resized {
+        $instance setPlacementStatus NONE
+    }
     index_rows
-    set spots [relax_spots $added]
-    foreach instance $added {
+    set spots [relax_spots $moved]
+    foreach instance $moved {
         incr fill_removed [place_in_fill $instance [dict get $spots [$instance getName]]]
         foreach iterm [$instance getITerms] {
             set net [$iterm getNet]
@@ -68,8 +83,11 @@ set channel [open $reports/${prefix}_repair.rpt w]
 foreach instance $added {
     puts $channel "added [$instance getName] [[$instance getMaster] getName]"
 }
-puts $channel "cells added [llength $added], fill cells taken out $fill_removed"
+foreach instance $resized {
+    puts $channel "resized [$instance getName] [dict get $masters [$instance getName]] to [[$instance getMaster] getName]"
+}
+puts $channel "cells added [llength $added], resized [llength $resized], fill cells taken out $fill_removed"
 close $channel
-puts "repair: [llength $added] cells added, $fill_removed fill cells taken out"
+puts "repair: [llength $added] cells added, [llength $resized] resized, $fill_removed fill cells taken out"
 check_placement -verbose
 write_db $::env(OUTPUT)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Registers whose next state differs between two netlists of a level, and the new fan-in cones."""
+"""Registers whose next state differs between two netlists of a level, and the new fan-in cones or single gates that patch them."""
 
 import argparse
 import random
@@ -287,32 +287,87 @@ def cone(netlist, bit, cells, kept):
     return seen
 
 
-# (instance, pin) to net of the layout's own netlist, where repair may have resized cells and split
-# nets behind buffers, but a cell that synthesis made keeps its name and its output net
-def layout_pins(path, module):
-    instances, _, _ = read_netlist(path, module)
-    pins = {}
-    for name, (cell, connections) in instances.items():
-        for pin, bits in connections.items():
-            if len(bits) == 1:
-                pins[(name, pin)] = bits[0]
-    return pins
-
-
 # Nets of the new cone whose function the layout already has, under the base netlist's name and
 # from the same driver, are read from there, so that only the part of each cone that is new is
-# copied.
-def kept_nets(old, new, old_value, new_value, layout):
+# copied. Their values come from the layout's own netlist: the base netlist may be a later synthesis
+# than the one the layout was built from, in which the same names stand for other logic.
+def layout_nets(old, layout, layout_value):
+    nets = {}
+    for bit, (name, pin, _) in sorted(layout.driver.items()):
+        if bit in old.driver and old.driver[bit][:2] == (name, pin):
+            nets[bit] = layout_value(bit)
+    return nets
+
+
+def kept_nets(new, new_value, nets):
     by_value = {}
-    for bit, (name, pin, _) in old.driver.items():
-        if layout.get((name, pin)) == bit:
-            by_value.setdefault(old_value(bit), bit)
+    for bit, value in nets.items():
+        by_value.setdefault(value, bit)
     kept = {}
     for bit in new.driver:
         value = new_value(bit)
         if value in by_value and value not in (0, MASK):
             kept[bit] = by_value[value]
     return kept
+
+
+# An endpoint whose new function is its old one with one more term ANDed or ORed in keeps its sized
+# cone in the layout and takes one gate, either at its own pin or at an input of the layout's cell
+# that drives it, so that its path grows by a gate at most and not by a copy of the cone at
+# synthesis sizes. flow/eco_patch.tcl takes the option with the most setup slack.
+def gating_term(function, new_endpoint, candidates):
+    for inverted in (False, True):
+        for reference, value in candidates:
+            term = value ^ MASK if inverted else value
+            if term in (0, MASK):
+                continue
+            for operation in ("and", "or"):
+                if function(operation, term) == new_endpoint:
+                    return operation, reference, inverted
+    return None
+
+
+def gating_options(key, old_endpoint, new_endpoint, layout, layout_value, candidates):
+    combine = {"and": lambda a, b: a & b, "or": lambda a, b: a | b}
+    kind, name, pin = key
+    options = []
+    term = gating_term(lambda operation, term: combine[operation](old_endpoint, term), new_endpoint, candidates)
+    if term:
+        options.append(((kind, name, pin),) + term)
+    if layout is None or key not in layout.endpoints:
+        return options
+    bit = layout.endpoints[key]
+    if bit not in layout.driver or layout_value(bit) != old_endpoint:
+        return options
+    driver, output, tree = layout.driver[bit]
+    cell, connections = layout.instances[driver]
+    inputs = {input_pin: layout_value(bits[0]) for input_pin, bits in connections.items() if input_pin != output}
+    for input_pin in sorted(inputs):
+        def function(operation, term):
+            values = dict(inputs)
+            values[input_pin] = combine[operation](values[input_pin], term)
+            return evaluate(tree, values)
+        term = gating_term(function, new_endpoint, candidates)
+        if term:
+            options.append((("pin", driver, input_pin),) + term)
+    return options
+
+
+def gate_cells(names, cells):
+    expected = {"and": lambda a, b: a & b, "or": lambda a, b: a | b, "inverter": lambda a, b: a ^ MASK}
+    gates = {}
+    for role, name in zip(("and", "or", "inverter"), names):
+        if name not in cells:
+            raise SystemExit(f"FAIL: no Liberty cell {name} for the {role} gate")
+        outputs = [(pin, function) for pin, (direction, function) in cells[name]["pins"].items() if direction == "output"]
+        inputs = sorted(pin for pin, (direction, _) in cells[name]["pins"].items() if direction == "input")
+        a = leaf_value("a", "gate")
+        b = leaf_value("b", "gate")
+        values = dict(zip(inputs, (a, b)))
+        if len(outputs) != 1 or outputs[0][1] is None or evaluate(parse_function(outputs[0][1]), values) != expected[role](a, b):
+            raise SystemExit(f"FAIL: {name} is not a two-input {role} gate")
+        gates[role] = (name, inputs, outputs[0][0])
+    return gates
 
 
 def tcl_word(text):
@@ -337,13 +392,15 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="*", default=[], help="abstracts of the level's macros")
-    parser.add_argument("--layout", help="the base layout's netlist, whose nets a cone may read")
+    parser.add_argument("--layout", help="the base layout's netlist, whose nets a cone or a gate may read")
+    parser.add_argument("--gate-cells", nargs=3, required=True, metavar=("AND", "OR", "INVERTER"),
+                        help="cells of an endpoint's gate")
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--out", required=True, help="patch description, read by flow/eco_patch.tcl")
     arguments = parser.parse_args()
 
-    names = set()
-    for path in (arguments.old, arguments.new):
+    names = set(arguments.gate_cells)
+    for path in (arguments.old, arguments.new, arguments.layout or arguments.new):
         names.update(re.findall(r"^\s*([A-Za-z0-9_]+)\s+\S+\s*\(", Path(path).read_text(), re.M))
     cells = liberty_cells(arguments.liberty, names)
     macro_outputs = macro_outputs_from_lefs(arguments.lef)
@@ -374,17 +431,45 @@ def main():
     changed = sorted(key for key in common if old_values[key] != new_values[key])
     changed += sorted(key for key in new.endpoints if key[1] in added)
 
-    kept = {}
+    layout = None
+    layout_value = None
+    nets = {}
     if arguments.layout:
-        kept = kept_nets(old, new, old_value, new_value, layout_pins(arguments.layout, arguments.top))
+        layout = Netlist(arguments.layout, arguments.top, cells, macro_outputs)
+        _, layout_value = simulate(layout, arguments.seed)
+        nets = layout_nets(old, layout, layout_value)
+    kept = kept_nets(new, new_value, nets)
+
+    # one gate where it serves, else the new cone
+    gates = gate_cells(arguments.gate_cells, cells)
+    candidates = [(f"{{{kind} {tcl_word(name)} {tcl_word(pin)}}}", leaf_value((kind, name, pin), arguments.seed))
+                  for kind, name, pin in sorted(set(old.leaves.values()) & set(new.leaves.values()))]
+    candidates += [(f"{{net {tcl_word(bit)} {{}}}}", value) for bit, value in nets.items()]
+    lines = []
+    gate_lines = []
+    gated = 0
     patch_cells = set()
     for key in changed:
-        patch_cells |= cone(new, new.endpoints[key], cells, kept)
-
-    lines = []
-    for key in changed:
         kind, name, pin = key
-        lines.append(f"endpoint {kind} {tcl_word(name)} {tcl_word(pin)} {reference(new, new.endpoints[key], kept)}")
+        options = []
+        if kind == "register" and key in common:
+            options = gating_options(key, old_values[key], new_values[key], layout, layout_value, candidates)
+        if not options:
+            patch_cells |= cone(new, new.endpoints[key], cells, kept)
+            lines.append(f"endpoint {kind} {tcl_word(name)} {tcl_word(pin)} {reference(new, new.endpoints[key], kept)}")
+            continue
+        gate = f"_gate{gated}_"
+        gated += 1
+        for (pin_kind, owner, owner_pin), operation, term_reference, inverted in options:
+            print(f"gate option: {kind} {name} {pin} at {owner}/{owner_pin}, {operation}"
+                  f" {'not ' if inverted else ''}{term_reference}")
+            master, inputs, output = gates[operation]
+            inverter = ""
+            if inverted:
+                inverter_master, inverter_inputs, inverter_output = gates["inverter"]
+                inverter = " ".join([inverter_master, *inverter_inputs, inverter_output])
+            gate_lines.append(f"gate {gate} {{{pin_kind} {tcl_word(owner)} {tcl_word(owner_pin)}}}"
+                              f" {{{' '.join([master, *inputs, output])}}} {{{inverter}}} {term_reference}")
     for name in sorted(patch_cells):
         cell, connections = new.instances[name]
         pins = []
@@ -392,6 +477,7 @@ def main():
             direction = cells[cell]["pins"].get(pin, ("", None))[0]
             pins.append(f"{pin} {direction} {reference(new, bits[0], kept)}")
         lines.append(f"cell {tcl_word(name)} {cell} {{{' '.join(pins)}}}")
+    lines += gate_lines
     for name in added:
         lines.append(f"new_register {tcl_word(name)} {new.instances[name][0]}")
     for name in removed:
@@ -402,6 +488,7 @@ def main():
     for kind, name, pin in changed:
         print(f"changed: {kind} {name} {pin}")
     print(f"registers added: {len(added)}, removed: {len(removed)}")
+    print(f"endpoints gated: {gated}")
     print(f"cone cells to copy: {len(patch_cells)}")
     if not changed and not added and not removed:
         print("FAIL: no register or output differs between the netlists")

@@ -9,8 +9,8 @@ gds = "build/eco2/neq_top/final.gds"
 [frozen]
 start = "build/base/build/eco1/neq_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_12200_", "_12201_", "_12211_", "_12212_", "_12213_", "_12214_", "hold12979"]
-reason = "the functional ECO on release 1.2 removes the gates of the changed cones, a hold buffer among them, that no longer drive anything"
+except = ["_12200_", "_12201_"]
+reason = "the functional ECO on release 1.2 removes the two gates of the changed cone that no longer drive anything"
 
 [[mode]]
 name = "func"
