@@ -14,7 +14,7 @@ Outline and placement
 =====================
 
 The block is a hard macro of 623.268 by 249.600 um (155,568 um2, 2.497:1), as laid out by the floorplan of release
-run 13, the build of release 1.1, and kept unchanged by release 1.2's ECO. Eight instances of the hardened lane ``neq_lane``, each 143.316 by 99.900 um, stand in
+run 13, the build of release 1.1, and kept unchanged by the ECOs of releases 1.2 and 1.3. Eight instances of the hardened lane ``neq_lane``, each 143.316 by 99.900 um, stand in
 two rows of four along a horizontal spine 37.8 um high, which spans y = 105.9 to 143.7 um and holds the top's
 standard cells. Lane 2c is placed R0 in the south row and lane 2c+1 mirrored (MX) in the north row of column c, so
 every lane faces the spine. The channels between the columns and at the west and east edges are 9.900 to 10.080 um
@@ -155,7 +155,7 @@ at the die's edge as well.
 Current and drop
 ----------------
 
-Each rail carries the whole current of the instance: release run 14 (release 1.2) drew 308.7 mW on the workload at TT, 441 mA
+Each rail carries the whole current of the instance: release run 16 (release 1.3) drew 308.7 mW on the workload at TT, 441 mA
 a rail, which is 6.8 mA a VDD bump and 7.3 mA a VSS bump on average. The current of the most loaded single bump was
 not read out of the analysis.
 
@@ -170,7 +170,7 @@ share of the typical corner's 0.7 V, at which the power is analysed.
    * - Level
      - Share
      - At 0.7 V
-     - Release run 13, sign-off
+     - Release run 16, sign-off
    * - lane, from its M6 straps to its cells
      - 1%
      - 7 mV
@@ -178,7 +178,7 @@ share of the typical corner's 0.7 V, at which the power is analysed.
    * - top, from the bumps to the lanes' straps and the spine's cells
      - 2%
      - 14 mV
-     - 1.340% on VDD (at ``u_lane7``), 0.900% on VSS (at ``u_lane5``)
+     - 1.340% on VDD (at ``u_lane7``), 0.901% on VSS (at ``u_lane5``)
    * - block
      - 3%
      - 21 mV
@@ -210,22 +210,22 @@ of each clock pin, the lanes' trees included, and the hand-off SDC states it for
 
    * - Figure
      - Limit
-     - Release run 13
+     - Release run 16
    * - ``line_clk`` insertion, latest register, SS
      - 595 ps
-     - 582.1 ps (flat clock check)
+     - 582.2 ps (flat clock check)
    * - ``line_clk`` skew over all registers of both levels, SS
      - 100 ps
      - 60.4 ps (flat clock check)
    * - mean ``line_clk`` arrival at the port registers, SS and FF
      -
-     - 508.6 ps and 384.7 ps (top sign-off)
+     - 508.7 ps and 384.7 ps (top sign-off)
    * - ``line_clk`` port register skew, SS
      - 5% of the period, 48.2 ps
      - 16.6 ps (top sign-off)
    * - mean ``fab_clk`` arrival at the port registers, SS and FF
      -
-     - 207.0 ps and 124.3 ps (top sign-off)
+     - 207.0 ps and 124.2 ps (top sign-off)
    * - ``fab_clk`` port register skew, SS
      - 5% of the period, 125 ps
      - 31.5 ps (top sign-off)
@@ -326,13 +326,13 @@ a hold check.
    :widths: 45 55
 
    * - Timing of the block alone
-     - Release run 13
+     - Release run 16
    * - setup at SS, worst slack, both modes
      - +11.8 ps (``map_sync`` to ``u_burst.queue_entry[88]``), top sign-off
    * - hold at FF, worst slack, both modes
-     - +10.1 ps (a scan link in ``u_window``), top sign-off
+     - +9.9 ps (a scan link in ``u_cdc``), top sign-off
    * - setup at SS, flat over both levels, functional mode
-     - +6.3 ps, flat timing check
+     - +7.4 ps, flat timing check
    * - hold at FF, flat over both levels, both modes
      - +8.6 ps in both modes, flat timing check
 
@@ -442,7 +442,7 @@ In the functional mode, with ``scan_mode`` at 0, ``scan_out[15:0]`` is 0.
 
 The chains are stitched by location after placement, so the order within a chain is in the netlist only. The kit's
 scan flip-flop ``SDFHx1`` has only an inverted output, so the data is inverted at each link of a chain, and the
-pattern generator must read the chains from the netlist. The scan shift simulation of release run 14 shifted all
+pattern generator must read the chains from the netlist. The scan shift simulation of release run 16 shifted all
 19 chains, 28,815 flip-flops, through both levels' final netlists.
 
 
@@ -457,11 +457,11 @@ cycle at 1.0368 GHz, with the final netlist and extracted parasitics.
    :widths: 60 40
 
    * - Figure
-     - Release run 13, sign-off
+     - Release run 16, sign-off
    * - one instance, eight lanes included
-     - 308.6 mW
+     - 308.7 mW
    * - one lane
-     - 37.02 mW
+     - 37.03 mW
    * - allowance for the 16 SRAMs of an instance, 5 mW each, included above
      - 80 mW
 

@@ -11,7 +11,9 @@ release run 13 (commit ``098344d``, release 1.1), whose finish stage wrote the s
 ``neq_top-eco-12g.png`` the final layout of pass 12g's top (build c3), ``neq_top-mouth-7.png`` shows release run 7's top at its north edge over the middle channel, with the rows of the map's input
 buffers and the channel's wires. ``eco-1-region.png`` shows the region of ECO 1 on release 1.1's top, its two new
 cells and eleven routed nets highlighted. ``neq_top-release-14.png`` is the final top of release run 14 (commit ``134fb9e``,
-release 1.2).
+release 1.2). ``neq_top-release-16.png`` is the final top of release run 16 (commit ``ed006a9``, release 1.3), and
+``eco-2-region.png`` shows the region of its ECO on release 1.2's top, its 14 new cells and routed nets
+highlighted, at half the size of the picture that the build writes.
 
 .. list-table::
    :header-rows: 1
@@ -845,3 +847,39 @@ release 1.2).
      - 3
      -
      - release-15.rst
+   * - ECO trial, top (gate at ``map_ready``'s input, on release run 15's base)
+     - ECO repair
+     - -0.8
+     - -0.8
+     - -3.2 (FF)
+     -
+     - 0
+     -
+     - release-16.rst
+   * - ECO trial, top (``ed006a9``'s scripts, on release run 15's base)
+     - sign-off
+     - +11.8
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     -
+     - release-16.rst
+   * - release run 16, lane (``ed006a9``, clean, release 1.3, release 1.1's lane)
+     - sign-off
+     - +2.6
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     -
+     - release-16.rst
+   * - release run 16, top (``ed006a9``, clean, release 1.3, the ECO on release 1.2)
+     - sign-off
+     - +11.8
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     -
+     - release-16.rst

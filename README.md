@@ -7,45 +7,38 @@ fixed 8-bit hidden layers and an output layer that a gear-shift LMS adapts per b
 in two 256x128 SRAMs per lane. The top builds the lane windows, runs the burst controller on the MAC's burst map
 and serves an AHB-Lite register port on the fabric clock.
 
-![Top level of release 1.2 (release run 14) after routing: eight lanes in two rows along the spine, the north pins above the channel between columns 1 and 2 with the rows of the map's input buffers at its mouth, the line clock entering at the southwest corner](runs/neq_top-release-14.png)
+![Top level of release 1.3 (release run 16) after routing: eight lanes in two rows along the spine, the north pins above the channel between columns 1 and 2 with the rows of the map's input buffers at its mouth, the line clock entering at the southwest corner](runs/neq_top-release-16.png)
 
 ## Status
 
-**Release 1.2** is the state of commit `134fb9e`, built by **release run 14** (`runs/release-14.rst`), a
-`make signoff THREADS=8` from a fresh clone with an empty build folder. It rebuilt release 1.1 equal to its
-recorded stage hashes, made the top's functional ECO on it and passed sign-off at both levels:
+**Release 1.3** is the state of commit `ed006a9`, built by **release run 16** (`runs/release-16.rst`), a clean
+clone whose build folder started empty (cloned at `1652572` for its `make base`, which `ed006a9` leaves
+unchanged, then moved to `ed006a9`). Its `make base` rebuilt release 1.1 and release 1.2 equal to their
+recorded stage hashes (36 of 36 and 33 of 33), and its `make signoff THREADS=8` made the top's functional ECO on
+release 1.2 and passed sign-off at both levels:
 
 - the lane, release 1.1's own (the same GDS, netlist and SPEF): **SIGNOFF PASS** (27 checks; `--release`:
   SIGNOFF PASS, 28 checks), setup +2.6 ps at SS and hold +0.6 ps at FF, both thin;
-- the top, as an ECO of release 1.1: **SIGNOFF PASS** (30 checks, the frozen, equivalence and rtl checks among
-  them; `--release`: SIGNOFF PASS, 31 checks), setup +11.8 ps at SS, hold +9.9 ps at FF, no
-  routing violation.
+- the top, as an ECO of release 1.2: **SIGNOFF PASS** (30 checks, the frozen, equivalence and rtl checks among
+  them; `--release`: SIGNOFF PASS, 31 checks), setup +11.8 ps at SS, hold +9.9 ps at FF in both modes, shift
+  mode setup +4,833.6 ps at SS, no routing violation.
 
-A second clean build of the same commit, run beside it (build `r2`), gave the same content in all 33 stage results
-(`make compare-builds`), the final GDS, netlist and SPEF of both levels included, and the same verdicts. `make
-handoff` built both levels' hand-off folders from release run 14 on a checkout without local changes.
-
-Release run 14's own checks passed 17 of 19. RC correlation failed at both levels with release 1.1's figures (lane
+Release run 16's own checks passed 17 of 19. RC correlation failed at both levels with release 1.1's figures (lane
 -8.18% worst and 2.20% mean absolute error, top +30.56% and 3.98%, against 5% and 2%), so **the requirements'
 second exit criterion is not met**: RC correlation stays open in `signoff/pending`, with the attempts listed under
-*Release 1.1*.
+*Release 1.1*. `make handoff` built both levels' hand-off folders from release run 16, on a checkout of commit
+`4336a5f` (`ed006a9` with the sign-off figures that the run recorded) without local changes.
 
-Figures in this README come from release run 14 unless a line names another run. ECO run 1 (`runs/eco-1.rst`,
-commits `e21ce93` and `d5b381d` in a working checkout) gave the same figures before it.
+Figures in this README come from release run 16 unless a line names another run. The commits after `ed006a9`
+add only records and documents.
 
-The commits after `134fb9e` prepare release 1.3 (below): they change the RTL, the shift constraints, the ECO flow
-and CI, and the interface specification describes the changed RTL. **Release 1.3 has no layout that passed
-sign-off**: its ECO on release 1.2 stopped at its route in release run 15 (`runs/release-15.rst`). Release 1.2's
-layout, which the hand-off delivers, still has the two defects that release 1.3 corrects; its hand-off is made
-with `make handoff` in a checkout of `134fb9e`, whose flow, constraints and documents belong to it; the
-documents in this tree describe release 1.3's RTL and constraints.
+Earlier releases: release 1.2 (commit `134fb9e`, release run 14), release 1.1 (commit `098344d`, release run 13)
+and release 1.0 (commit `7eaa2c5`, release run 10) passed sign-off at both levels on one clean build. Release run
+15 (`runs/release-15.rst`) stopped at release 1.3's ECO route. A clean rebuild of release 1.0's flow (commit
+`781c9d1`) failed the top's sign-off, and release run 11 (commit `a997996`) failed the top's sign-off on setup and
+slew after its ECO had routed the clock trunk again.
 
-Earlier releases: release 1.1 (commit `098344d`, release run 13) and release 1.0 (commit `7eaa2c5`, release run
-10) passed sign-off at both levels on one clean build. A clean rebuild of release 1.0's flow (commit `781c9d1`)
-failed the top's sign-off, and release run 11 (commit `a997996`) failed the top's sign-off on setup and slew after
-its ECO had routed the clock trunk again.
-
-## Release 1.3 (not laid out)
+## Release 1.3
 
 Release 1.2 had two defects at its ports, and the cases that show them are the reason for changing the RTL after
 its freeze again (commit `a721c58`):
@@ -64,7 +57,8 @@ Two bench cases cover them: `read_drop` sweeps a three-cycle line reset in third
 and READ_STATUS (56 reads), and `map_reset` holds `map_valid` at 1 through six line resets, while a check in the
 bench fails any map transfer at edges a+3 to r+17 of every line reset in every case. On release 1.2's RTL
 `read_drop` failed 5 of its 28 dropped reads (DROPPED 1 with RDATA holding the read's result) and `map_reset`
-failed at edge a+3 of 5 resets; on this RTL both pass (`runs/release-15.rst`).
+failed at edge a+3 of 5 resets (`runs/release-15.rst`); on this RTL both pass, in release run 16's sign-off bench
+at the top (15 of 15 runs).
 
 Besides the RTL:
 
@@ -74,23 +68,20 @@ Besides the RTL:
   whose SE is a constant passes no clock edge in the timer, so with the constant at the port the lane's 1,008
   registers behind its 10 gates and the top's 201 behind its 7 had no shift-mode check (counted on release 1.1's
   final netlists, which this release keeps for the lane); sign-off's shift mode, the flat timing check and the
-  hand-off's shift constraints now time them, and the gates' SE and enable pins as well.
+  hand-off's shift constraints now time them, and the gates' SE and enable pins as well. Release run 16 reads
+  shift mode setup +5,294.8 ps (lane) and +4,833.6 ps (top) at SS, into the gates' SE pins.
 - CI runs the coverage check with the bench and the mutants at both levels.
-- The ECO route, when a pass of its held route leaves violations, routes the held signal nets named in them again
-  with the ECO's nets in the next pass, up to three (`doc/flow.rst`, *Functional ECO on a released top*).
+- The ECO (`doc/flow.rst`, *Functional ECO on a released top*) reads the layout's nets by simulating the layout's
+  own netlist, patches a register whose change is one more AND or OR term with a single gate where its setup slack
+  is largest, may resize the ECO's own cells in repair, and routes held nets named in a pass's violations again
+  in the next pass, up to three.
 
-Layout, as a functional ECO on release 1.2 (`make eco2`, `doc/flow.rst`): release run 15 rebuilt release 1.2
-equal to `runs/release-14.hashes` (33 of 33) and patched its top, 2 changed registers (`map_ready`,
-`u_cdc.dropped`), 25 cells added, 7 removed, 61 nets to route, largest reach 24.50 um. Its route round failed its
-gate: 3 router violations after two passes, and setup -128.2 ps at SS from `map_sync` to `map_ready` through the
-copied cone, whose cells keep the sizes of synthesis (release 1.2 reads +82.8 ps into `map_ready`), while the
-repair step may only add buffers. So the two RTL corrections, the repair margins and the shift constraints have not
-been signed off on a layout; the lane, which release 1.3 keeps unchanged, passed sign-off with the new shift
-constraints in a working checkout (SIGNOFF PASS, 28 checks; shift mode setup +5,294.8 ps at SS, hold +0.6 ps at FF),
-and sign-off's slack check passed on release 1.2's top with them (shift mode setup +4,833.6 ps at SS, hold +9.9 ps
-at FF; `runs/release-15.rst`). What is open for release 1.3: an ECO whose `map_ready` cone meets setup (the line reset
-synchronizer's output into the register's reset leg, off the `map_sync` path, or a repair that may size the ECO's
-own cells), a clean route of its nets, and then sign-off at both levels, the own checks and the hand-off.
+The layout is a functional ECO on release 1.2 (`make eco2`): 2 changed registers (`map_ready`,
+`u_cdc.dropped`), 14 cells added (13 for `u_cdc.dropped`'s new cone and one `OR2x2` on the reset input of the last
+gate of `map_ready`'s cone), 2 removed, none resized or moved, 32 nets routed, 0 router violations after three
+held-route passes. Layers M2 to M7 of the final GDS differ from release 1.2's (620, 749, 374, 147, 68 and 12
+shapes), and no other. Setup, hold, drop and power read as in release 1.2. The ECO's region is pictured in
+`runs/eco-2-region.png`.
 
 ## Release 1.2
 
@@ -211,22 +202,21 @@ route); its clean build, release run 9, stopped in the lane's ECO on a pin witho
 
 ## Targets and results
 
-Figures from release run 14 (commit `134fb9e`); `runs/signoff.csv` holds the figures that its `--record` wrote, the
-same as ECO run 1's.
+Figures from release run 16 (commit `ed006a9`); `runs/signoff.csv` holds the figures that its `--record` wrote.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 48 soft symbols a cycle, 99.5 Gb/s | 48 a cycle, 99.53 Gb/s | both sign-offs' bench |
 | Latency, samples to soft symbols | at most 14 cycles | 12 cycles | bench |
 | LMS loop, weight use to update in use | at most 8 cycles | 7 cycles | LMS loop bench |
-| Line clock, setup at SS | 0.9645 ns | lane +2.6 ps; top +11.8 ps; flat +6.3 ps | sign-off, flat timing |
+| Line clock, setup at SS | 0.9645 ns | lane +2.6 ps; top +11.8 ps; flat +7.4 ps | sign-off, flat timing |
 | Hold at FF | 8 ps uncertainty | lane +0.6 ps into `u_wram0` (estimate); top +9.9 ps; flat +8.6 ps | sign-off, flat timing |
 | Lane size | about 28,000 cells | 48,980 cells after synthesis, 45,976 signed off (buffers and ties aside) | lane sign-off |
-| Top size | about 12,000 cells | 8,089 after synthesis, 7,691 signed off (buffers and ties aside) | top sign-off |
+| Top size | about 12,000 cells | 8,103 after synthesis, 7,707 signed off (buffers and ties aside) | top sign-off |
 | Die area (goal) | at most 160,000 um2, about 2.5:1 | 623.268 x 249.600 um, 155,568 um2, 2.497:1 | top sign-off, floorplan check |
 | Lane starting utilization | 52% | 52.01% | floorplan check |
 | Channels | at most 12 um | 9.900 to 10.080 um, 6.0 um north and south | floorplan check |
-| Insertion delay, skew | 595 ps, 100 ps | flat at SS: 582.1 ps, 60.4 ps | flat clock check |
+| Insertion delay, skew | 595 ps, 100 ps | flat at SS: 582.2 ps, 60.4 ps | flat clock check |
 | Clock slew at the registers | 60 ps at TT | lane 42.5 ps, top 29.8 ps | sign-off |
 | Slew limit | 320 ps; the views' data inputs 200 ps (lane) and 100 ps (top) | lane 294.1 ps; top 318.4 ps | sign-off |
 | Static IR drop | 3% (1% lane, 2% top) | estimates: lane 0.253% (VDD), 0.173% (VSS); top 1.340% (VDD), 0.901% (VSS) | sign-off |
@@ -242,23 +232,22 @@ counted for each SRAM, as the Toliman-NEQ integration notes explain in section *
 
 ## What is closed and what is open
 
-Closed, on release run 14: the specification (doc/interface.rst, doc/plan.rst) and its reviews
-(doc/design_review.rst), the reference model, the RTL of both levels (frozen at commit `a9e1b87`, with release
-1.2's one change), the testbench with coverage and mutants at both levels, the floorplan within its area goal,
-release 1.1 rebuilt equal to its record, release 1.2's functional ECO on its routed top, SIGNOFF PASS at both
-levels in one clean `make signoff` and with `--release`, a second clean build of the same commit equal in every
-stage result, the top's supply mesh within its drop limit, its clock trees within their slew limit, the hand-off
-views of both levels in both modes (`make handoff`), and these own checks: the ECO's GDS layers, scan shift through
-all 19 chains, the four-state check, the LMS loop, flat timing in both modes, flat insertion and skew, the stage
-margins of both levels, SLVT share, and the floorplan and scan targets.
+Closed, on release run 16: the specification (doc/interface.rst, doc/plan.rst) and its reviews
+(doc/design_review.rst), the reference model, the RTL of both levels (frozen at commit `a9e1b87`, with the changes
+of releases 1.2 and 1.3), the testbench with coverage and mutants at both levels, the floorplan within its area
+goal, releases 1.1 and 1.2 rebuilt equal to their records, release 1.3's functional ECO on release 1.2's routed
+top, SIGNOFF PASS at both levels in one clean `make signoff` and with `--release`, the shift mode timed through
+every clock gate at both levels, the top's supply mesh within its drop limit, its clock trees within their slew
+limit, the hand-off views of both levels in both modes (`make handoff`), and these own checks: the ECO's GDS
+layers, scan shift through all 19 chains, the four-state check, the LMS loop, flat timing in both modes, flat
+insertion and skew, the stage margins of both levels, SLVT share, and the floorplan and scan targets. Release
+1.3 was built once; release 1.2's second clean build (release run 14) is the last check that a build repeats.
 
-Open: release 1.3's layout (*Release 1.3* above), so that the RTL corrections of commit `a721c58`, the ECO
-repair's margins and the top's shift-mode sign-off with the new constraints stand unproven on a layout; release
-1.2's delivered layout keeps the two port defects. Open in `signoff/pending`:
+Open in `signoff/pending`:
 
-- RC correlation at both levels: release run 14 read -8.18% and 2.20% at the lane
+- RC correlation at both levels: release run 16 read -8.18% and 2.20% at the lane
   (`u_outlayer.weight_segment[9].u_gate.u_icg/ENA`) and +30.56% and 3.98% at the top (`u_burst.take_entry[9]`),
-  against 5% and 2%, as release run 13 did. While this stays open, the requirements' second exit criterion is not
+  against 5% and 2%, as release runs 13 and 14 did. While this stays open, the requirements' second exit criterion is not
   met. The attempts and what limits them are listed under *Release 1.1*.
 
 Known weaknesses: the lane's slack at sign-off is thin (setup +2.6 ps at SS, hold +0.6 ps at FF, the hold into an
@@ -267,15 +256,14 @@ the 50 ps limit); the top's GDS holds the shapes of the 131 kit cells that the l
 other, because `flow/stream_gds.py` adds the lane GDS's copy of those cells to the kit's (`runs/release-14.rst`;
 DRC and LVS pass on it, but the file is larger than needed); twelve flip-flops of each lane hold carry-save bits
 that synthesis finds constant; the prefix adder and carry-save code is repeated in `neq_outlayer` and `neq_lms`;
-the ECO's patch script refuses a change that adds a register; the ECO's scripts repeat the opening lines of the
+the ECO's patch script refuses a change that adds a register, and it copies a changed cone that is not one term
+more than the old at the sizes of synthesis (release run 15 read -128.2 ps into `map_ready` so); the ECO's scripts repeat the opening lines of the
 stage scripts and the finish stage's extraction and reports (`flow/eco_finish.tcl` beside `flow/finish.tcl`),
 which a change of one must follow in the other; one control mutant survives at the top and five in the lane,
 argued unreachable in `runs/mutants-1.rst` (the top's again for the changed RTL in `runs/release-14.rst`); setup
 repair on the routed top stops on a segmentation fault unless an estimate lies beneath the extraction, and
 repair's estimates of the nets it changes then miss the routed result by 40 to 80 ps; the lane's ECO rounds route
-all nets again, 16 to 20 minutes a round; the functional ECO copies the new synthesis's cells at their synthesis
-sizes and its repair may only add buffers, so a change on a critical path fails the route's gate (release run 15,
--128.2 ps into `map_ready`).
+all nets again, 16 to 20 minutes a round.
 
 ### RTL freeze
 
@@ -293,14 +281,14 @@ Icarus Verilog, Python 3 with numpy, the ASAP7 platform of OpenROAD-flow-scripts
 `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
     make ci                       # the test command: checks, testbench, placement of the lane, early sign-off
-    make signoff                  # everything from an empty build/: releases 1.1 and 1.2 rebuilt, the ECO, both sign-offs, every own check
+    make signoff                  # everything from an empty build/: releases 1.1 and 1.2 rebuilt, release 1.3's ECO, both sign-offs, every own check
     make base                     # release 1.2 by commit 134fb9e's own make (which rebuilds release 1.1 from 098344d), checked against its recorded stage hashes
     make eco2                     # the top's functional ECO on release 1.2, and eco2-gds-diff for its GDS layers
     make handoff                  # the hand-off folder of each level under build/handoff/, from the final databases
     python3 model/train.py && python3 model/gen_rtl_coeffs.py   # retrain and regenerate the coefficients
 
 `make signoff` prints one line a stage and a check, writes them to `build/release/summary.txt` and ends non-zero
-if any failed; it took 3 hours 17 minutes on 8 threads in release run 14, beside a second build. Single stages
+if any failed; it took 1 hour 43 minutes on 8 threads in release run 16 after its `make base` (2 hours 12 minutes). Single stages
 are `make LEVEL-STAGE` (for example `make neq_top-route`), and `signoff run signoff/neq_lane.toml` or `signoff/neq_top.toml` signs off one level.
 
 Build results go to `build/`. Documents: doc/interface.rst (ports and registers), doc/plan.rst (the implementation
