@@ -694,8 +694,8 @@ Route
 Repair
   ``flow/eco_repair.tcl`` keeps every cell of the base as it is and repairs hold and then setup, with margins
   capped at the base's own worst slack, so that no path that the base passed is touched. Only the ECO's own
-  cells may be resized, and buffers go in at their pins or at the base's pins that drive them. New buffers and
-  resized cells go into the fill as in the patch, and a second route round routes their nets.
+  cells are left free for repair to resize or to buffer, since a hold buffer needs a load that it may drive.
+  New buffers and resized cells go into the fill as in the patch, and a second route round routes their nets.
 
 Finish
   ``flow/eco_finish.tcl`` writes the final database, DEF, netlist and SPEF, and compares the result with the
