@@ -37,7 +37,8 @@ with a failing case was fixed in the plan and the specification.
        new command.
      - high
      - Each receiver takes the sender's toggle as served during the other domain's reset and hold-off, and the
-       surviving side clears BUSY and sets DROPPED.
+       surviving side clears BUSY and sets DROPPED, unless the acknowledge is seen in the cycle in which the
+       reset is seen, which completes the command.
      - ``+test=reset_command``
    * - DR-5
      - A zero-wait ERROR could not cancel the next address phase.

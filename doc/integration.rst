@@ -381,9 +381,10 @@ the line status and the line configuration. Entries transferred before the reset
 LINE_RST falls and BUSY rises in the same cycle for the automatic CONFIG, so a CMD write cannot slip in ahead of it.
 A CMD write while it is in flight ends with ERROR and must be repeated once BUSY is 0. An automatic CONFIG that a
 further line reset drops is sent again. A command pending at the reset is dropped with STATUS.DROPPED set, and its
-outcome is unknown, because a lane may have carried it out just before the reset. Software clears DROPPED and
-repeats the command. With the valid bits cleared, each ONU starts from the defaults until software writes its rows
-again and issues SET_VALID.
+outcome is unknown, because a lane may have carried it out just before the reset. A command whose result is seen in
+the cycle in which the fabric domain first sees the line domain not ready completes instead, without DROPPED.
+Software clears DROPPED and repeats the command. With the valid bits cleared, each ONU starts from the defaults
+until software writes its rows again and issues SET_VALID.
 
 After a fabric reset
 --------------------

@@ -635,8 +635,9 @@ One domain alone
        burst is lost. Every valid and lock bit, the dropped-entry count, the status bits and the line
        configuration return to their reset values, and the lanes hold the default weights. SRAM contents are kept,
        but a write-back cut by the reset can leave an ONU's rows mixed, which the cleared valid bit keeps out of
-       use. A pending command is dropped, which clears BUSY and sets DROPPED. The fabric domain then sends CONFIG
-       by itself, and ``map_ready`` stays 0 until it has arrived and a ``map_sync`` has been accepted.
+       use. A pending command is dropped, which clears BUSY and sets DROPPED, unless its result is seen in the
+       same cycle (see STATUS bit DROPPED). The fabric domain then sends CONFIG by itself, and ``map_ready``
+       stays 0 until it has arrived and a ``map_sync`` has been accepted.
    * - fabric alone
      - The register file returns to its reset values, EARLY excepted. Traffic, the queue and the valid and lock
        bits are not affected, and ``map_ready`` stays as it was. A command that the line domain has already
@@ -693,7 +694,7 @@ since the last line reset, the queue permitting.
    * - line alone
      - SEED and GEAR as software last wrote them. Queue, valid and lock bits and line status cleared.
      - LINE_RST 1 from the reset until the CONFIG is issued, then BUSY 1 until it completes. DROPPED set if a
-       command was pending.
+       command was pending and did not complete in the cycle in which the reset was seen.
    * - fabric alone
      - SEED and GEAR at the register file's reset values from the CONFIG on. Queue, valid and lock bits,
        line status and ``map_ready`` kept.
@@ -719,9 +720,9 @@ since the last line reset, the queue permitting.
      - BUSY cleared by the reset and DROPPED 0. LINE_RST 1 until the second CONFIG is issued, then BUSY 1
        until it completes.
    * - line reset during the automatic CONFIG
-     - The CONFIG is dropped and sent again with the register file's values when the line domain is ready.
-     - DROPPED set and BUSY cleared when the fabric domain sees the line domain not ready. LINE_RST 1 until
-       the CONFIG is sent again, then BUSY 1 until it completes.
+     - The CONFIG is sent again with the register file's values when the line domain is ready.
+     - DROPPED set and BUSY cleared when the fabric domain sees the line domain not ready, unless the CONFIG's
+       result is seen in that cycle. LINE_RST 1 until the CONFIG is sent again, then BUSY 1 until it completes.
    * - power-on
      - As for both resets: the reset values of SEED and GEAR.
      - As for the fabric reset alone, with EARLY cleared. Software need not send CONFIG.

@@ -345,20 +345,19 @@ acknowledge equals the request. A command accepted before a fabric reset is carr
 not abandoned halfway, and the follow rule absorbs its acknowledge. The held command fields and data therefore have
 no reset.
 
-The fabric reset clears the request toggle, BUSY, DROPPED and RDATA. After it the fabric side trusts the ready
-level only once it has seen it low, because the level seen first may predate the reset. When the fabric side sees
-the line domain not ready with BUSY set, it clears BUSY and sets DROPPED, and acknowledge changes then complete no
-command. A flag is set by the fabric reset and when the fabric side sees the line domain go from ready to not
-ready, and it is cleared when the automatic CONFIG is issued. While it is set and the line domain is ready and no
-command is pending, the fabric side issues CONFIG from the current SEED and GEAR, which travel in bits 63:0 of the
-held data. LINE_RST is the line domain not ready or this flag set. Since the fabric reset sets the flag, every order
-of resets, power-on included, ends with an automatic CONFIG from the register file's values: after a fabric reset
-the line domain is trusted only once it has been seen not ready and then ready, which it always shows, because the
-line side drops ready while it sees the fabric reset. The flag is a register of the fabric domain and is set only
-from fabric-side signals that already cross through ``neq_sync`` (ready), so the change adds no crossing. Until
-release 1.1 the fabric reset cleared the flag, and a fabric reset that met or preceded a line reset left the line
-domain without a configuration until software sent CONFIG. The EARLY bit is kept through the fabric reset and is
-cleared while both domains are in reset.
+The fabric reset clears the request toggle, BUSY, DROPPED and RDATA. After it the fabric side trusts the ready level
+only once it has seen it low, because the level seen first may predate the reset. When the fabric side sees the line
+domain not ready with BUSY set, it clears BUSY and sets DROPPED, unless the acknowledge is seen in the same cycle,
+which completes the command. Later acknowledge changes complete no command. A flag is set by the fabric reset and
+when the fabric side sees the line domain go from ready to not ready, and it is cleared when the automatic CONFIG is
+issued. While it is set and the line domain is ready and no command is pending, the fabric side issues CONFIG from
+the current SEED and GEAR, which travel in bits 63:0 of the held data. LINE_RST is the line domain not ready or this
+flag set. Since the fabric reset sets the flag, every order of resets, power-on included, ends with an automatic
+CONFIG from the register file's values: after a fabric reset the line domain is trusted only once it has been seen
+not ready and then ready, which it always shows, because the line side drops ready while it sees the fabric reset.
+The flag is a register of the fabric domain and is set only from fabric-side signals that already cross through
+``neq_sync`` (ready), so the flag adds no crossing. The EARLY bit is kept through the fabric reset and is cleared
+while both domains are in reset.
 
 
 Units
