@@ -406,8 +406,6 @@ shows when it is issued, and ``map_ready`` rises once it has arrived and a ``map
 interface specification gives each case (*When both resets meet*). Software after any reset polls until LINE_RST and
 BUSY are 0 before its first CMD write; a write that meets the automatic CONFIG ends with ERROR and is repeated. Bit
 20 of the line status word (READ_STATUS) shows whether the line domain has received a CONFIG since its last reset.
-Up to release 1.1 the block sent no CONFIG when the resets met or after power-on, and ``map_ready`` stayed 0 until
-software sent one.
 
 Scan
 ====
