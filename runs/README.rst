@@ -11,7 +11,8 @@ release run 13 (commit ``098344d``, release 1.1), whose finish stage wrote the s
 ``neq_top-eco-12g.png`` the final layout of pass 12g's top (build c3), ``neq_top-mouth-7.png`` shows release run 7's top at its north edge over the middle channel, with the rows of the map's input
 buffers and the channel's wires. ``eco-1-region.png`` shows the region of ECO 1 on release 1.1's top, its two new
 cells and eleven routed nets highlighted. ``neq_top-release-14.png`` is the final top of release run 14 (commit ``134fb9e``,
-release 1.2). ``neq_top-release-16.png`` is the final top of release run 16 (commit ``ed006a9``, release 1.3), and
+release 1.2). ``neq_top-release-16.png`` is the final top of release run 16 (commit ``ed006a9``, release 1.3), whose
+picture release run 17 wrote again byte for byte, and
 ``eco-2-region.png`` shows the region of its ECO on release 1.2's top, its 14 new cells and routed nets
 highlighted, at half the size of the picture that the build writes.
 
@@ -883,3 +884,21 @@ highlighted, at half the size of the picture that the build writes.
      - 0
      -
      - release-16.rst
+   * - release run 17, lane (``6c8e263``, clean, release 1.3, release 1.1's lane)
+     - sign-off
+     - +2.6
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     -
+     - release-17.rst
+   * - release run 17, top (``6c8e263``, clean, release 1.3, the ECO on release 1.2)
+     - sign-off
+     - +11.8
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     -
+     - release-17.rst

@@ -29,6 +29,11 @@ second exit criterion is not met**: RC correlation stays open in `signoff/pendin
 *Release 1.1*. `make handoff` built both levels' hand-off folders from release run 16, on a checkout of commit
 `4336a5f` (`ed006a9` with the sign-off figures that the run recorded) without local changes.
 
+**Release run 17** (`runs/release-17.rst`) built release 1.3 again from a second clean clone, of commit `6c8e263`,
+which changes only records and documents. Its 33 stage results equal release run 16's, the top's final GDS, netlist
+and SPEF among them, both levels passed sign-off again (lane `--release`: SIGNOFF PASS, 28 checks; top `--release`:
+SIGNOFF PASS, 31 checks), and its own checks read release run 16's figures, RC correlation failing as there.
+
 Figures in this README come from release run 16 unless a line names another run. The commits after `ed006a9`
 add only records and documents.
 
@@ -241,7 +246,7 @@ every clock gate at both levels, the top's supply mesh within its drop limit, it
 limit, the hand-off views of both levels in both modes (`make handoff`), and these own checks: the ECO's GDS
 layers, scan shift through all 19 chains, the four-state check, the LMS loop, flat timing in both modes, flat
 insertion and skew, the stage margins of both levels, SLVT share, and the floorplan and scan targets. Release
-1.3 was built once; release 1.2's second clean build (release run 14) is the last check that a build repeats.
+run 17 built release 1.3 a second time from a clean clone, with the same 33 stage results as release run 16.
 
 Open in `signoff/pending`:
 
